@@ -1,0 +1,56 @@
+// Lane gate and initialization control
+
+module ddu_lane_ctrl (
+  input  wire       clk,
+  input  wire       rst_n,
+  input  wire       init_request,
+  input  wire       accept0,
+  input  wire       l1_valid,
+  input  wire [8:2] valid,
+  input  wire       writes_queued,
+  input  wire       init_busy,
+  input  wire       flush_pending,
+  input  wire       formation,
+  input  wire       idle_running,
+  input  wire       dirty_disabled,
+  output reg        gate_enable,
+  output wire       init_go,
+  output wire       init_active,
+  output wire       lane_busy,
+  output reg        sts_idle,
+  output reg        sts_init_busy
+);
+
+  reg init_pending;
+
+  // Hold the request until a gated edge takes it
+  assign init_go = init_request | init_pending;
+  assign init_active = init_go | init_busy;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      init_pending <= 1'b0;
+    end else begin
+      init_pending <= init_go & ~gate_enable;
+    end
+  end
+
+  // Keep the gate open while any work is left
+  assign lane_busy = accept0 | l1_valid | (|valid);
+
+  wire open_next = lane_busy | writes_queued | init_active | flush_pending | formation
+                 | idle_running | dirty_disabled;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gate_enable <= 1'b0;
+      sts_idle <= 1'b1;
+      sts_init_busy <= 1'b0;
+    end else begin
+      gate_enable <= open_next;
+      sts_idle <= ~open_next;
+      sts_init_busy <= init_active;
+    end
+  end
+
+endmodule
