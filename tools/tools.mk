@@ -1,0 +1,12 @@
+# Tool binaries and their command lines
+
+SYNTH_EXE ?= /usr/local/bin/gatesyn
+PNR_EXE ?= /usr/local/bin/laypnr
+SIM_EXE ?= /usr/local/bin/poppy
+EQUIV_EXE ?= /usr/local/bin/eqcheck
+
+# Synthesis of one level: $(call run_synthesis,LEVEL,OUT_DIR)
+run_synthesis = $(SYNTH_EXE) tools/synth.tcl $(1) $(2) > $(2)/synth.log 2>&1; status=$$?; tail -n 25 $(2)/synth.log; exit $$status
+
+# Place and route: the layout flow runs the router in place of its own binary
+PNR_FLOW_VARS = OPENROAD_EXE=$(PNR_EXE)
