@@ -1,0 +1,103 @@
+Timing budgets
+==============
+
+Tours-DDU is timed in two levels. The lane partition (``ddu_lane``) is hardened on its own, with
+port budgets that split each ``core_clk`` period between the lane and the top (``tours_ddu``). Every
+lane output is driven by a register and every lane input is captured by a register, so each path
+across the lane's edge has exactly one half in each level. The constraints are in
+``constraints/LEVEL.MODE.sdc``.
+
+Both levels count their port budgets from the mean clock arrival at their own registers
+(``at_mean_arrival``). Because the clock tree balances the lanes' registers against the top's, a
+budget written at the lane edge means the same time at both levels. The hold side of every budget
+is zero, so each level meets hold on its own paths without credit from the other.
+
+Clocks
+------
+
+=============  ===========  ===================  ========  =========
+Clock          Period (ns)  Setup uncertainty    Hold      Modes
+=============  ===========  ===================  ========  =========
+``core_clk``   7.5          0.225                0.05      func
+``apb_clk``    20.0         0.6                  0.05      func
+``out_clk``    10.0         0.3                  0.05      func
+``scan_clk``   40.0         1.2                  0.05      shift
+=============  ===========  ===================  ========  =========
+
+In the lane's shift constraints the clock on the ``core_clk`` pin is named ``scan_clk``, because
+that pin carries the shift clock in this mode. Both modes derate cells and nets by 5% early and late.
+
+Lane budgets in the functional mode
+-----------------------------------
+
+The setup uncertainty (0.225 ns) is counted once, on the side that holds the capture register, so
+the top's share and the lane's share add up to 7.275 ns.
+
+===============================================  ===========  ===========  ======================
+Lane ports                                       Top (ns)     Lane (ns)    Lane constraint (ns)
+===============================================  ===========  ===========  ======================
+``det_*``                                        3.0 + 0.7    3.575        input 3.7
+``wt_valid``, ``wt_seg``, ``wt_data``,           4.0          3.275        input 4.0
+``wt_mask``, ``cfg_*``, ``core_rst_n``,
+``scan_in``
+all outputs                                      5.0          2.275        output 5.0
+===============================================  ===========  ===========  ======================
+
+The numbers follow from where the logic sits:
+
+- The detector inputs come straight from the top's ports, which stand on the west edge beside the
+  lane's pins. The top adds its port buffer and a short wire, 0.7 ns, to the 3.0 ns outside, and the
+  lane keeps the rest for its pin buffer and the L0 register.
+- The weight-write bus is one bus that serves all four lanes, so it runs the full height of the block
+  with repeaters. The top therefore gets 4.0 ns from its register to the lane pin. Inside the lane
+  the capture registers sit beside the east-edge pins, which need far less than their 3.275 ns.
+- The lane's outputs feed the write-back queues, the candidate FIFOs and the weight-write
+  arbitration in the top's column, which compare and merge before their registers. The top gets
+  5.0 ns of the period, and the lane 2.275 ns for clock-to-output and the wire to its east edge.
+
+Any difference between a lane's mean clock arrival and the top's comes out of these shares. The
+clock plan keeps it under the block skew limit of 0.8 ns, which the top's share of each interface
+covers.
+
+Top budgets
+-----------
+
+These are the specification's figures at the top's ports. The test ports are timed on ``core_clk``
+in the functional mode, where the chains carry functional data.
+
+=====================================  ============  ============  ===========
+Ports                                  Clock         Input (ns)    Output (ns)
+=====================================  ============  ============  ===========
+``det*``                               ``core_clk``  3.0           
+``apb_p*``                             ``apb_clk``   9.0           9.0
+``out_ready``, ``out_valid``,          ``out_clk``   5.0           5.0
+``out_data``
+``scan_in``, ``scan_out``              ``core_clk``  3.75          3.75
+=====================================  ============  ============  ===========
+
+The reset ports are asynchronous. Each is bounded by ``set_max_delay`` to its own clock's period,
+with no hold check, and reaches only the first stages of its two-stage synchronizer.
+
+Crossings
+---------
+
+The crossings between ``core_clk`` and ``apb_clk`` (configuration and status handshakes with held
+data) and between ``core_clk`` and ``out_clk`` (the output FIFO's Gray pointers and words, and the
+crossing resets) are bounded in both directions to 7.5 ns, the faster period of each pair, with
+``-ignore_clock_latency`` and no hold check. There is no path between ``apb_clk`` and ``out_clk``.
+
+Scan shift
+----------
+
+In shift mode every port of the top has 10 ns outside in each direction, a quarter of the
+``scan_clk`` period. The lane's ports get 20 ns each way, the top's 10 ns plus 10 ns for its wiring
+between the test ports on the south edge and the lanes. The functional clock ports, which the root
+muxes hold off in this mode, get no budget.
+
+Gate enables
+------------
+
+The enables of the regional and local clock gates (the ``GATE`` pins of ``sg13g2_slgcp_1`` and
+``sg13g2_lgcp_1``) form the path group ``gate_enable`` in both levels. The gate's clock arrives
+before the clock of the registers behind it, so these paths lose that insertion delay, and you
+should read them apart from the ``core_clk`` group at both corners.

@@ -1,0 +1,56 @@
+# Lane partition
+
+export DESIGN_NAME = ddu_lane
+export DESIGN_NICKNAME = ddu_lane
+export PLATFORM = ihp-sg13g2
+
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+LANE_FLOW := $(FLOW_ROOT)/flow/ddu_lane
+COMMON_HOOKS := $(FLOW_ROOT)/flow/scripts
+
+# Netlist and constraints
+export VERILOG_FILES = $(sort $(wildcard $(FLOW_ROOT)/rtl/*.v))
+export SYNTH_NETLIST_FILES ?= $(FLOW_ROOT)/build/flow/ddu_lane/synth/ddu_lane.v
+export SDC_FILE = $(FLOW_ROOT)/constraints/ddu_lane.func.sdc
+
+# Macros of the kit
+SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_NAMES := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach name,$(SRAM_NAMES),$(SRAM_VIEWS)/lef/$(name).lef)
+export ADDITIONAL_GDS = $(foreach name,$(SRAM_NAMES),$(SRAM_VIEWS)/gds/$(name).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach name,$(SRAM_NAMES),$(SRAM_VIEWS)/lib/$(name)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach name,$(SRAM_NAMES),$(SRAM_VIEWS)/lib/$(name)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach name,$(SRAM_NAMES),$(SRAM_VIEWS)/lib/$(name)_typ_1p20V_25C.lib)
+
+# Corners
+export CORNERS = slow fast
+export NUM_CORES ?= 4
+
+# Outline
+# The lane takes the size that the top's outline leaves for each of its four lanes (see the top's
+# config): 2124.48 um by 638.82 um, 2213 pairs of sites by 169 rows, so that mid-x lies on a track. The
+# core keeps one row and ten sites off the edges, which hold the pins.
+export DIE_AREA = 0 0 2124.48 638.82
+export CORE_AREA = 4.8 3.78 2119.68 635.04
+
+# Floorplan
+export MAKE_TRACKS = $(COMMON_HOOKS)/tracks.tcl
+export FASTROUTE_TCL = $(COMMON_HOOKS)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export IO_CONSTRAINTS = $(LANE_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL = $(COMMON_HOOKS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(LANE_FLOW)/macros.tcl
+export MACRO_PLACE_HALO = 12 12
+export TAPCELL_TCL = $(LANE_FLOW)/rows.tcl
+export PDN_TCL = $(LANE_FLOW)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_HOOKS)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(LANE_FLOW)/pins.tcl
+export SCAN_CHAINS = 3
+
+# Later stages
+export HOLD_SLACK_MARGIN = 0.1
+export CTS_CLUSTER_SIZE = 8

@@ -1,0 +1,69 @@
+# Physical flow: synthesis, floorplan and placement of the lane and the top
+
+include tools/tools.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD := $(CURDIR)/build/flow
+FLOW_RTL := $(sort $(wildcard rtl/*.v))
+FLOW_SCRIPTS := $(wildcard flow/scripts/*.tcl)
+VIEWER_EXE ?= openroad
+
+# The layout flow of one level, writing under build/flow/LEVEL
+layout_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+    WORK_HOME=$(FLOW_BUILD)/$(1) $(PNR_FLOW_VARS)
+layout_results = $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
+
+LANE_NETLIST := $(FLOW_BUILD)/ddu_lane/synth/ddu_lane.v
+LANE_PLACED := $(call layout_results,ddu_lane)/3_3_place_gp.odb
+LANE_ABSTRACT := $(FLOW_BUILD)/ddu_lane/abstract
+TOP_NETLIST := $(FLOW_BUILD)/tours_ddu/synth/tours_ddu.v
+TOP_PLACED := $(call layout_results,tours_ddu)/3_3_place_gp.odb
+
+.PHONY: synth-lane place-lane abstract-lane synth-top place-top
+synth-lane: $(LANE_NETLIST)
+place-lane: $(LANE_PLACED)
+abstract-lane: $(LANE_ABSTRACT)/ddu_lane.lef
+synth-top: $(TOP_NETLIST)
+place-top: $(TOP_PLACED)
+
+# Synthesis
+$(LANE_NETLIST): $(FLOW_RTL) constraints/ddu_lane.func.sdc tools/synth.tcl
+	mkdir -p $(@D)
+	$(call run_synthesis,ddu_lane,$(@D))
+
+$(TOP_NETLIST): $(FLOW_RTL) constraints/tours_ddu.func.sdc tools/synth.tcl
+	mkdir -p $(@D)
+	$(call run_synthesis,tours_ddu,$(@D))
+
+# Floorplan, power grid, scan and global placement of a level from its netlist, then the timing report,
+# the placed DEF and a picture. Every run starts afresh, and make is told that the netlist and its
+# constraints are given, so the flow does not synthesize.
+define place_level
+	rm -rf $(call layout_results,$(1)) $(FLOW_BUILD)/$(1)/logs $(FLOW_BUILD)/$(1)/reports $(FLOW_BUILD)/$(1)/objects
+	mkdir -p $(call layout_results,$(1))
+	cp -p $(2) $(call layout_results,$(1))/1_2_yosys.v
+	cp -p constraints/$(1).func.sdc $(call layout_results,$(1))/1_2_yosys.sdc
+	$(call layout_make,$(1)) SYNTH_NETLIST_FILES=$(2) \
+	    -o $(call layout_results,$(1))/1_2_yosys.v -o $(call layout_results,$(1))/1_2_yosys.sdc \
+	    $(call layout_results,$(1))/3_3_place_gp.odb
+	$(call layout_make,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/place_report.tcl RUN_LOG_NAME_STEM=3_3_place_report
+	$(call layout_make,$(1)) run OPENROAD_EXE=$(VIEWER_EXE) RUN_SCRIPT=$(CURDIR)/flow/scripts/draw.tcl \
+	    RUN_LOG_NAME_STEM=3_3_place_picture DRAW_DEF=$(call layout_results,$(1))/3_3_place_gp.def \
+	    DRAW_IMAGE=$(FLOW_BUILD)/$(1)/$(1)_placed.png QT_QPA_PLATFORM=offscreen
+endef
+
+$(LANE_PLACED): $(LANE_NETLIST) constraints/ddu_lane.func.sdc $(wildcard flow/ddu_lane/*) $(FLOW_SCRIPTS)
+	$(call place_level,ddu_lane,$(LANE_NETLIST))
+
+$(TOP_PLACED): $(TOP_NETLIST) constraints/tours_ddu.func.sdc $(wildcard flow/tours_ddu/*) $(FLOW_SCRIPTS) \
+    $(LANE_ABSTRACT)/ddu_lane.lef
+	$(call place_level,tours_ddu,$(TOP_NETLIST))
+
+# Lane abstract from its placement: the LEF, and a timing view for each corner written in a session of
+# its own, so that the fast view keeps the fast clock-to-output times.
+$(LANE_ABSTRACT)/ddu_lane.lef: $(LANE_PLACED) flow/scripts/write_abstract.tcl
+	mkdir -p $(LANE_ABSTRACT)
+	for corner in slow typ fast; do \
+	    $(call layout_make,ddu_lane) run CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/scripts/write_abstract.tcl \
+	        RUN_LOG_NAME_STEM=abstract_$$corner ABSTRACT_DIR=$(LANE_ABSTRACT) || exit 1; \
+	done
