@@ -236,6 +236,10 @@ class ActiveEntry:
         self.source_cycle = None
 
 
+# Outer-product multipliers that the lane is built with (its default parameter)
+BUILT_MULTIPLIERS = 3
+
+
 class Lane:
     def __init__(self, number=0, multipliers=6):
         self.number = number

@@ -8,7 +8,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from ddu_model import (LANES, Lane, Top, channel_word, clamp, drive, features, project,
+from ddu_model import (BUILT_MULTIPLIERS, LANES, Lane, Top, channel_word, clamp, drive, features, project,
                        weight_word)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -96,7 +96,7 @@ class Case:
         self.learn = learn
 
     def new_lane(self, n):
-        lane = Lane(n)
+        lane = Lane(n, multipliers=BUILT_MULTIPLIERS)
         lane.rate = self.settings["rate"]
         lane.flush_pixels = self.settings["flush"]
         lane.idle_cycles = self.settings["idle"]
@@ -212,6 +212,49 @@ def run_plan(rng, lane):
     return plan
 
 
+# Lane 1 pixels that follow the gaps just short of and just past the idle write-back
+IDLE_BOUNDARY = (250, 300)
+
+
+def split_run(plan, position):
+    # Cut the run that holds this pixel so that a run starts there
+    result = []
+    start = 0
+    for seg, length in plan:
+        if start < position < start + length:
+            result += [(seg, position - start), (seg, start + length - position)]
+        else:
+            result.append((seg, length))
+        start += length
+    return result
+
+
+def fresh_runs(plan, segments, positions, length=4):
+    # With fewer than six multipliers only even pixels are selected, so a run that
+    # starts on an odd pixel just before a gap can leave a clean entry. Load a new
+    # segment four pixels before each gap (at an even pixel) instead. Its two selected
+    # pixels make the entry dirty, and two updates stay below the flush count of 6.
+    for position in positions:
+        start = position - length
+        plan = split_run(split_run(plan, start), position)
+        pixels = [seg for seg, count in plan for _ in range(count)]
+        previous = pixels[start - 1]
+        seg = pixels[position - 1]
+        if seg == previous:
+            seg = next(s for s in segments if s != previous)
+        before = []
+        after = []
+        total = 0
+        for run in plan:
+            if total < start:
+                before.append(run)
+            elif total >= position:
+                after.append(run)
+            total += run[1]
+        plan = before + [(seg, length)] + after
+    return plan
+
+
 def case_runs(seed=11):
     case = Case("runs")
     rng = random.Random(seed)
@@ -229,6 +272,7 @@ def case_runs(seed=11):
             levels[(lane, seg)] = (base + rng.randint(-10, 10), base + rng.randint(-10, 10),
                                    base + rng.randint(-10, 10), base + rng.randint(-10, 10))
     plans = [run_plan(rng, lane) for lane in range(LANES)]
+    plans[1] = fresh_runs(plans[1], RUN_SEGMENTS[1], IDLE_BOUNDARY)
     plans[3] = shadow_plan(plans[1], plans[3])
     defects = set()
     for lane in range(LANES):
@@ -271,14 +315,16 @@ def check_runs_coverage(case):
         if not (lane.clean_changes and lane.history_loads and lane.records):
             raise RuntimeError("runs lane %d: clean changes %d, history loads %d, records %d"
                                % (n, lane.clean_changes, lane.history_loads, len(lane.records)))
+    # With fewer than six multipliers only every other pixel is selected for an update
     learning = case.lanes[2]
-    if not learning.learn or learning.update_count != learning.pixel_count:
-        raise RuntimeError("runs lane 2 must update from every pixel, candidates included")
+    selected = learning.pixel_count if BUILT_MULTIPLIERS >= 6 else (learning.pixel_count + 1) // 2
+    if not learning.learn or learning.update_count != selected:
+        raise RuntimeError("runs lane 2 must update from every selected pixel, candidates included")
 
     # Place both sides of the idle boundary on lane 1 with a dirty entry
     cycles = case.pixel_cycles(1)
     idle = [w[0] for w in case.lanes[1].writebacks if w[3] == "idle"]
-    for first, expected in ((250, False), (300, True)):
+    for first, expected in zip(IDLE_BOUNDARY, (False, True)):
         if not case.lane_after(1, first).active.dirty:
             raise RuntimeError("runs lane 1 entry must be dirty before the gap at pixel %d" % first)
         trigger = cycles[first - 1] + 8 + case.settings["idle"]
@@ -368,11 +414,13 @@ def case_solve(seed=23):
     rng = random.Random(seed)
     signature = (0x4000, 0x1000, 0xF800)
 
-    # In learn mode every pixel updates, so a flush follows every 256 pixels and
-    # leaves each solve about 180 cycles beyond the 72 it may take. Every write-back
-    # finds the queue empty, none merges, SOLVES counts every positive definite
-    # write-back, and the last result is the solve of the final idle write-back.
-    case.configure(rate=5, flush=256, idle=16, cov_init=256, signature=signature,
+    # In learn mode every selected pixel updates, which is every other pixel with
+    # fewer than six multipliers. The flush count is set so a flush follows every
+    # 256 pixels and leaves each solve about 180 cycles beyond the 72 it may take.
+    # Every write-back finds the queue empty, none merges, SOLVES counts every positive
+    # definite write-back, and the last result is the solve of the final idle write-back.
+    flush = 256 if BUILT_MULTIPLIERS >= 6 else 128
+    case.configure(rate=5, flush=flush, idle=16, cov_init=256, signature=signature,
                    init_weights=(0, 0, 0, 0), init_thr=0xFFFF)
     case.start(enables=0x1, learn=0x1, solver=1)
     case.reset_models()

@@ -9,7 +9,7 @@ import unittest
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from ddu_model import (COUNT_MAX, ENTRY_INDEX, LANES, LFSR_RESET, PACK_LFSR_RESET, Lane, Top,
+from ddu_model import (BUILT_MULTIPLIERS, COUNT_MAX, ENTRY_INDEX, LANES, LFSR_RESET, PACK_LFSR_RESET, Lane, Top,
                        channel_word, clamp, cov_matrix, cov_values, features, forget,
                        init_cov_word, lfsr_next, make_word, merge_weight, outer_products,
                        pack_cov, project, record_fields, rsqrt_table, solve, solve_float,
@@ -1137,6 +1137,37 @@ class CheckFailureTests(Started):
             self.assertIn(os.path.join("runs", "final.hex"), mismatches)
         finally:
             gen_cases.Top = Top
+
+    def test_runs_case_built_multipliers(self):
+        report("check the runs case meets its coverage checks with the lane's %d multipliers"
+               % BUILT_MULTIPLIERS)
+        import gen_cases
+        case = gen_cases.case_runs()
+        self.assertEqual([lane.multipliers for lane in case.lanes], [BUILT_MULTIPLIERS] * LANES)
+        if BUILT_MULTIPLIERS >= 6:
+            report("every pixel is selected, so the runs before the idle gaps need no fresh start")
+            return
+
+        # Drop the fresh runs before the idle gaps to see the boundary check fail
+        saved = gen_cases.fresh_runs
+        try:
+            gen_cases.fresh_runs = lambda plan, segments, positions: plan
+            with self.assertRaises(RuntimeError) as caught:
+                gen_cases.case_runs()
+        finally:
+            gen_cases.fresh_runs = saved
+        report("without the fresh runs: %s" % caught.exception)
+        self.assertIn("dirty before the gap", str(caught.exception))
+
+    def test_built_multipliers_match_rtl(self):
+        report("check the model's multiplier count against the lane RTL's default parameter")
+        import re
+        root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+        with open(os.path.join(root, "rtl", "ddu_lane.v")) as source:
+            found = re.search(r"parameter\s+OUTER_MULTIPLIERS\s*=\s*(\d+)", source.read())
+        self.assertIsNotNone(found, "no OUTER_MULTIPLIERS default in the lane RTL")
+        report("lane RTL default %s, model %d" % (found.group(1), BUILT_MULTIPLIERS))
+        self.assertEqual(int(found.group(1)), BUILT_MULTIPLIERS)
 
 
 class CommonLfsrTop(Top):

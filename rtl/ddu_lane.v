@@ -1,7 +1,7 @@
 // Tours-DDU lane partition
 
 module ddu_lane #(
-  parameter OUTER_MULTIPLIERS = 6
+  parameter OUTER_MULTIPLIERS = 3
 ) (
   input  wire        core_clk,
   input  wire        core_rst_n,
