@@ -67,3 +67,40 @@ $(LANE_ABSTRACT)/ddu_lane.lef: $(LANE_PLACED) flow/scripts/write_abstract.tcl
 	    $(call layout_make,ddu_lane) run CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/scripts/write_abstract.tcl \
 	        RUN_LOG_NAME_STEM=abstract_$$corner ABSTRACT_DIR=$(LANE_ABSTRACT) || exit 1; \
 	done
+
+# Netlist of the placed lane, and a copy without the scan outputs for the equivalence check
+LANE_PLACED_NETLIST := $(FLOW_BUILD)/ddu_lane/netlist/ddu_lane.v
+.PHONY: netlist-lane
+netlist-lane: $(LANE_PLACED_NETLIST)
+$(LANE_PLACED_NETLIST): $(LANE_PLACED) flow/scripts/write_netlist.tcl
+	$(call layout_make,ddu_lane) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_netlist.tcl \
+	    RUN_LOG_NAME_STEM=3_3_place_netlist NETLIST_STAGE=3_3_place_gp NETLIST_DIR=$(@D)
+
+include tools/equiv.mk
+
+# Floorplan and scan targets on the placed lane. The selftest writes a copy with a flipped macro and one
+# with a detector pin on the east edge, and passes only when the check fails on each for that fault.
+.PHONY: check-floorplan-lane check-floorplan-selftest
+check-floorplan-lane: $(LANE_PLACED) flow/scripts/check_floorplan.tcl
+	$(call layout_make,ddu_lane) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_floorplan.tcl \
+	    RUN_LOG_NAME_STEM=3_3_place_check
+
+BAD_FLOORPLAN_DIR := $(FLOW_BUILD)/ddu_lane/bad_floorplans
+check_bad_floorplan = status=0; \
+	$(call layout_make,ddu_lane) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_floorplan.tcl \
+	    RUN_LOG_NAME_STEM=selftest_$(1) CHECK_DATABASE=$(BAD_FLOORPLAN_DIR)/$(1).odb \
+	    > $(BAD_FLOORPLAN_DIR)/$(1).log 2>&1 || status=$$?; \
+	grep '^check: FAIL' $(BAD_FLOORPLAN_DIR)/$(1).log; \
+	if [ $$status -ne 0 ] && grep -q '^check: FAIL $(2)' $(BAD_FLOORPLAN_DIR)/$(1).log; then \
+	    echo "floorplan selftest: $(1) fails as it must"; \
+	else \
+	    echo "floorplan selftest: FAIL, $(1) was not caught (exit $$status)"; exit 1; \
+	fi
+
+check-floorplan-selftest: $(LANE_PLACED) flow/scripts/check_floorplan.tcl flow/scripts/write_bad_floorplans.tcl
+	rm -rf $(BAD_FLOORPLAN_DIR)
+	mkdir -p $(BAD_FLOORPLAN_DIR)
+	$(call layout_make,ddu_lane) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_bad_floorplans.tcl \
+	    RUN_LOG_NAME_STEM=selftest_write BAD_FLOORPLAN_DIR=$(BAD_FLOORPLAN_DIR)
+	@$(call check_bad_floorplan,macro_flipped,orientation: .*north row is MX)
+	@$(call check_bad_floorplan,detector_pin_east,pins: det_valid .*not on the west edge)

@@ -1,0 +1,43 @@
+# Faulty copies of a placed lane
+
+read_db $::env(RESULTS_DIR)/3_3_place_gp.odb
+set out_dir $::env(BAD_FLOORPLAN_DIR)
+file mkdir $out_dir
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Flip one north-row macro in place, pins away from the logic band
+set macro ""
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [$inst getOrient] eq "R0"} {
+        set macro $inst
+        break
+    }
+}
+if {$macro eq ""} { error "bad floorplans: no upright macro to flip" }
+set box [$macro getBBox]
+set x [$box xMin]
+set y [$box yMin]
+$macro setPlacementStatus PLACED
+$macro setOrient MX
+set flipped [$macro getBBox]
+$macro setLocation [expr {[lindex [$macro getLocation] 0] + $x - [$flipped xMin]}] \
+    [expr {[lindex [$macro getLocation] 1] + $y - [$flipped yMin]}]
+$macro setPlacementStatus FIRM
+write_db $out_dir/macro_flipped.odb
+puts "bad floorplans: [$macro getName] flipped to MX in $out_dir/macro_flipped.odb"
+
+# Put it back
+$macro setPlacementStatus PLACED
+$macro setOrient R0
+$macro setLocation [expr {[lindex [$macro getLocation] 0] + $x - [[$macro getBBox] xMin]}] \
+    [expr {[lindex [$macro getLocation] 1] + $y - [[$macro getBBox] yMin]}]
+$macro setPlacementStatus FIRM
+
+# Move one detector pin to the east edge, halfway up
+set die [$block getDieArea]
+set east_x [expr {[$die xMax] / double($dbu)}]
+set middle_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
+place_pin -pin_name det_valid -layer Metal3 -location [list $east_x $middle_y] -force_to_die_boundary
+write_db $out_dir/detector_pin_east.odb
+puts "bad floorplans: det_valid moved to the east edge in $out_dir/detector_pin_east.odb"
