@@ -1,0 +1,276 @@
+Tours-DDU design review
+=======================
+
+This table was produced from a review of the plan by reviewers who had only the
+requirements and the plan. They worked concrete cases through it and reported
+only faults that they could show. Each row gives the failing case, its
+severity, the fix made to the plan (or the reason for none) and the testbench
+run or layout run that covers it. Rows DR-01 to DR-11 come from the first
+review. Rows R2-1 to R2-4 come from a second review of the changed plan, in
+which the cases were reasoned through and nothing was run. Rows R3-1 to R3-8
+come from a third review, of the plan as changed after the second.
+
+Testbench runs are named by their run name. Model tests are the tests of the
+reference model, which ``make model-test`` runs. Layout runs are the records in
+``runs/`` for the stage named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 32 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - A lane that goes idle closes its gate shortly after its last write-back.
+       The new weights arrive up to 72 cycles later, meet a frozen
+       ``wt_ready`` at 1 and are never clocked in. Initializing a disabled lane
+       writes nothing, because its gate stays closed.
+     - serious
+     - Pixels, weight writes and the initialization request are captured on the
+       ungated branch and open the gate with the two-cycle wake delay.
+       ``wt_ready`` comes from an ungated register.
+     - gating, init
+   * - DR-02
+     - Disabling a lane with a candidate in L7 closes the gate at once, so
+       ``cand_valid`` and ``wb_valid`` stay high. The top takes the same record
+       every cycle and solves the same covariance again.
+     - serious
+     - Disable stops pixels at L0 only. The gate closes after L1 to L8 drain,
+       the dirty entry is written back and the buffers are empty. Valid
+       outputs are one-cycle pulses, low before the gate closes.
+     - gating
+   * - DR-03
+     - An enable register clocked at the gate's early arrival (about 1.9 ns)
+       sits beside gated registers at 3.8 to 4.4 ns. Partition skew becomes
+       about 2 ns against 0.6, and block skew about 2.5 ns against 0.8.
+     - serious
+     - Enable registers are leaves balanced with the gated registers and drive
+       the gate's enable pin directly, which leaves the enable path about 4 ns.
+     - ``runs/`` record of the first clock tree: insertion, skew and trunk
+       balance per region, gate-enable path group at both corners
+   * - DR-04
+     - Fixed rounding of (p - C) >>> k stalls once p - C is below 2^(k-1). For
+       p = 1000 +- 100 from C = 0, k = 10 stalls at 858 (round half even) or
+       342 (truncation), and k = 12 never leaves 0. The 96-bit word has no
+       spare fraction bits.
+     - serious
+     - Dithered rounding from a per-lane LFSR, reproduced bit for bit by the
+       model, and four fraction bits in the active entry. The specification
+       gives the range of k (5 to 12) and the noise down to which the model
+       tracks within 3% at both ends (30 counts). At k = 12 and 10 counts the
+       model misses the limit, and that case stays in as a listed miss.
+     - model tests ``test_dither_prevents_stall``, ``test_tracking_low_rate``,
+       ``test_tracking_high_rate`` and the listed miss
+       ``test_tracking_high_rate_low_noise``, testbench runs workload and
+       cases
+   * - DR-05
+     - ``out_rst_n`` alone resets the output FIFO's read pointer while the
+       write side keeps its own, so delivered records are sent again. A core
+       reset alone makes the reader see 14 entries. ``apb_rst_n`` during a
+       handshake produces a false configuration write.
+     - serious
+     - Every crossing is reset on both sides when either reset is asserted, and
+       ``out_valid`` stays low until both sides are released. Lost records are
+       counted, and each minimum reset length covers the synchronizers on both
+       sides.
+     - reset_single, reset_length, reset_random, reset_cdc
+   * - DR-06
+     - Lane 1 has segments 9 and 5 queued when it is disabled and initialized.
+       The stale solves overwrite the new weights later. The active entry and
+       the L2 segment register survive, so the first segment-5 pixel is not
+       seen as a change and the old entry is written over the initialized one.
+     - serious
+     - Initialization waits for the idle write-back, removes the lane's queued
+       entries and pending result, discards its solve in progress, and clears
+       the active entry, the L2 segment register and the held weight word.
+     - init
+   * - DR-07
+     - A sequential solver at about 60 cycles a solve, against four lanes with
+       64-pixel runs (a write-back every 16 cycles), drops about half the
+       write-backs from two-entry queues.
+     - serious
+     - Overlapped solves (about one every 20 cycles) and four-entry queues
+       that merge a newer write-back of a queued segment. The specification
+       derives the shortest mean run, 80 pixels.
+     - workload (occupancy, merges, drops), overflow (short runs against the
+       model's counts)
+   * - DR-08
+     - A 0.2 mm top column holds 0.27 mm2 at 56% against 0.34 to 0.38 mm2
+       needed, about 500 nets cross it north of the solver, and 2.25 + 0.04 +
+       0.20 mm already exceeds a 2.465 mm core.
+     - serious
+     - A 0.28 mm column and one weight-write bus for all four lanes.
+       Utilization is counted over all levels, so the lanes and column run
+       near 60% and the core at 56%. The outline is derived from the first
+       synthesis with scan flops.
+     - ``runs/`` record of the first top-level placement with the lane
+       abstracts: congestion map and the utilization script
+   * - DR-09
+     - A segment-5 pixel reads the weight macro while a solver write for
+       segment 5 is buffered. The held copy still carries the old segment, so
+       the write misses it and the run keeps the old weights far beyond 72
+       cycles.
+     - moderate
+     - Incoming and buffered writes are compared with the held segment and the
+       segments of reads in L2 and L3, and merged into the captured word.
+     - weights (writes at every offset from -3 to +3 cycles of a read of the
+       same segment)
+   * - DR-10
+     - ``wt_ready`` is registered, so a second write can arrive in the cycle it
+       falls and a one-entry buffer loses it. A lane whose segment changes on
+       every pixel never frees its macro, and the single solver waits on it.
+     - moderate
+     - A two-entry write buffer in the lane and a result register per lane at
+       the top.
+     - weights (back-to-back solver and threshold writes to a lane that changes
+       segment on every pixel, with the other lanes still updated)
+   * - DR-11
+     - The plan took the macros' enable setup as negative. At the slow corner
+       the enables need 0.3 to 1.0 ns of setup and address, data and mask need
+       0.85 to 1.0 ns of hold, which was not budgeted.
+     - moderate
+     - Figures corrected. Each macro's clock pin is placed slightly ahead of its
+       neighbouring registers within the skew limit, and the remaining hold is
+       budgeted as delay cells. The macros' fast view is characterized at
+       -55 C.
+     - ``runs/`` record of hold repair after the first clock tree (delay cells
+       per lane), and fast-corner hold at sign-off
+   * - R2-1
+     - A reset of one domain clears flops in a domain that keeps running. When
+       ``apb_rst_n`` falls just before the core edge that loads the signature
+       from the held data, some bits load old values, some 0 and some go
+       metastable, and every later solve uses a torn signature.
+       ``out_rst_n`` does the same to the merger's pointer and full flag. Timing
+       analysis has no check from a reset pin through Q into another domain.
+     - serious
+     - In the running domain the other side's reset passes a two-stage
+       synchronizer before it clears or blocks anything. Held-data registers
+       have no reset. The minimum reset lengths include this delay.
+     - reset_cdc, reset_random
+   * - R2-2
+     - Rows of ten 8-pixel segments and then 1,000 pixels of an eleventh give a
+       mean run of 98 pixels, above the 80 needed. Still, five segments of each
+       row arrive at a full queue, and three of them are dropped on every row
+       for any round-robin start, so their weights never update.
+     - serious
+     - A full queue's replaced entry is chosen by an LFSR, one per lane. The
+       specification gives the solver's burst capacity as well as the mean
+       run.
+     - overflow (the repeated row pattern, every segment updated), workload,
+       cases (the ``runs`` case overflows two queues in one cycle), model tests
+       ``test_lanes_in_one_cycle`` and ``test_per_lane_lfsr``
+   * - R2-3
+     - The covariance is built from raw features, so the background mean counts
+       as noise. With I = 1000 and sigma 10, C00 converges to 1000^2 + 100, the
+       background scores about 1.0 and a 10-sigma defect scores 1.21, missed at
+       a threshold of 9. The model used the same formula, so bit-exact tests
+       passed.
+     - serious
+     - Per-segment means, features centred on a reference mean, a
+       block-floating covariance to make room in the 96-bit word (its format
+       changed again with R3-1), and an exact rule for which mean a pixel
+       uses.
+     - model tests ``test_mean_removed`` (bright background with a defect)
+       and ``test_reference_mean_timing``, testbench runs cases and workload
+   * - R2-4
+     - Asserting ``core_rst_n`` during a macro access clears address and
+       control registers about 0.5 ns after the edge, inside the macros' 0.85
+       to 1.0 ns hold, which can corrupt another segment's word. Nothing
+       required initialization after a core reset.
+     - serious
+     - A core reset marks every lane as needing initialization, and a lane
+       stays disabled until initialized. The host rewrites the thresholds
+       afterwards.
+     - reset_single (pixels refused until initialized), init
+   * - R3-1
+     - The block-floating word had one 4-bit exponent and 9-bit mantissas for
+       all six entries. A common-mode gain drift makes C00 hundreds of times
+       larger than C11 and C22 while the three features stay strongly
+       correlated. At the exponent that C00 needs, the small entries and the
+       correlations lose their bits, and 73% to 100% of the write-backs are not
+       positive definite, so the weights stop updating.
+     - serious
+     - One 3-bit exponent per feature, 8-bit mantissas and off-diagonals
+       scaled by the two features' exponents. The solver's input stage aligns
+       the signature to the largest exponent.
+     - model test ``test_common_mode_gain_noise`` (the same words with one
+       common exponent for comparison), solver tests against floating point,
+       testbench run cases (the ``solve`` case)
+   * - R3-2
+     - The pack dithered with the update LFSR, so its rounding was correlated
+       with the entry's last updates, which biased small entries by -27% to
+       -31%.
+     - serious
+     - A second LFSR per lane for the pack (reset ``16'h1D0F``), stepping once
+       after each write-back.
+     - model tests ``test_pack_lfsr_steps``, ``test_pack_dither_unbiased``,
+       ``test_tracking_low_rate`` and ``test_tracking_high_rate`` (short runs,
+       packed and unpacked on every run), ``test_cases_are_current`` (a wrong
+       pack LFSR reset is caught), testbench run cases
+   * - R3-3
+     - The means of Qa and Qb, which are s13, were stored as s12, so a
+       background with a polarization difference beyond 2047 counts was
+       clamped and not centred.
+     - serious
+     - mQa and mQb are s13, and the mean of I is stored at a resolution of two
+       counts (u13) with dithered rounding.
+     - model tests ``test_pack_exponent_zero`` (the ends of every mean
+       field), ``test_pack_dither_unbiased`` and ``test_mean_removed``
+   * - R3-4
+     - y = -32768 squares to 2^30, which wraps the u30 score to 0, so the
+       brightest defects of one sign are missed.
+     - moderate
+     - y is clamped to [-32767, 32767].
+     - model tests ``test_deviation_clamp`` and ``test_record_and_index``,
+       testbench run cases (records compared bit for bit)
+   * - R3-5
+     - With ``flush_pixels`` at 1 a flush and a segment-change write-back
+       could fall in one cycle, two write-backs on one bus.
+     - moderate
+     - Segment-change, idle and disable write-backs are made only for a dirty
+       entry, and a flush is formed one cycle after its trigger, so a value of
+       1 gives one write-back a cycle.
+     - model tests ``test_flush_one``, ``test_flush_formation`` and
+       ``test_dirty_rule``, testbench run cases (the ``runs`` case has clean
+       segment changes)
+   * - R3-6
+     - When no wexp fits, clamping each weight alone turns the weight vector
+       away from C^-1 s.
+     - minor
+     - Not changed, because it needs a background below about one count along
+       the signature. The specification states the lowest noise served.
+       Saturated results are written and counted as solves.
+     - model test ``test_weight_exponent`` (C = I saturates W0)
+   * - R3-7
+     - A cold start at a working k takes about 3.5 x 2^k updates a segment.
+       Clamping only the diagonal products made the product matrix indefinite
+       for large deviations.
+     - minor
+     - Deviations are clamped to [-2047, 2047] before the outer products, so
+       every product stays positive semidefinite. The specification gives a
+       cold-start procedure (learn mode at a small k with a short flush, then
+       the working k).
+     - model tests ``test_deviation_clamp`` and ``test_tracking_below_range``,
+       testbench run cases (learn mode on one lane of the ``runs`` case)
+   * - R3-8
+     - The definition left open when the pack LFSR is read and stepped, what
+       the run counter counts, the order of update and LFSR step, the sign of
+       the signature, and which write-backs the load and the reference mean
+       can see given the port B latency.
+     - minor
+     - The specification gives each as a cycle rule: formation cycles, the
+       dirty rule, the run counter, the load and reference-mean windows, the
+       weight-write window, and a signed signature.
+     - model tests ``test_flush_count``, ``test_count_saturation``,
+       ``test_reference_mean_timing``, ``test_history``,
+       ``test_weight_write_timing`` and ``test_signature_scaling``, testbench
+       runs cases and weights
+
+One claim was checked and not taken as a fault. It held that zero hold credit
+on the detector inputs, against a 4.4 ns clock latency at L0, needs about eight
+delay cells per input bit. Port budgets count from the mean clock arrival at
+the registers, not from the clock port, so that latency does not stand against
+the input delay, and the inputs need ordinary hold repair only.
