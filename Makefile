@@ -1,0 +1,53 @@
+# Tours-DDU build and checks
+
+include flow/flow.mk
+
+SIGNOFF ?= signoff
+PYTHON ?= python3
+JOBS ?= 4
+CI_OUT := build/ci
+
+LANE_PLACED_DEF := $(call layout_results,ddu_lane)/3_3_place_gp.def
+
+.PHONY: help ci model-test cases function-lane function-top early-lane early-top flow-ci
+
+help:
+	@echo "make ci              the checks that run on every landing"
+	@echo "make model-test      the reference model's own tests"
+	@echo "make cases           regenerate tests/cases from the model"
+	@echo "make function-lane   sign-off lock, design and testbench checks of the lane"
+	@echo "make function-top    the same for the top"
+	@echo "make place-lane      synthesis, floorplan and global placement of the lane"
+	@echo "make place-top       the same for the top, with the lane's abstract"
+	@echo "make early-lane      constraints on the placed lane"
+	@echo "make early-top       constraints on the top's synthesized netlist"
+	@echo "make equiv-lane      equivalence of the placed lane with its RTL"
+	@echo "make check-floorplan-lane  floorplan and scan targets of the placed lane"
+
+# Reference model
+model-test:
+	@echo "model: running the model's tests"
+	$(PYTHON) -m unittest -v model/test_ddu_model.py
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+# Function checks of each level, each in a folder of its own
+function-lane:
+	$(SIGNOFF) run signoff/ddu_lane.toml -j $(JOBS) --only lock,design,bench --out $(CI_OUT)/function/ddu_lane
+
+function-top:
+	$(SIGNOFF) run signoff/tours_ddu.toml -j $(JOBS) --only lock,design,bench --out $(CI_OUT)/function/tours_ddu
+
+# Constraints before routing
+early-lane: $(LANE_PLACED)
+	$(SIGNOFF) run signoff/ddu_lane.toml -j $(JOBS) --early $(LANE_PLACED_DEF) --out $(CI_OUT)/early/ddu_lane
+
+early-top: $(TOP_NETLIST)
+	$(SIGNOFF) run signoff/tours_ddu.toml -j $(JOBS) --early $(TOP_NETLIST) --out $(CI_OUT)/early/tours_ddu
+
+# The lane's flow through global placement, its equivalence with the RTL and its floorplan targets
+flow-ci: place-lane equiv-lane equiv-lane-selftest check-floorplan-lane check-floorplan-selftest
+
+ci: model-test function-lane function-top flow-ci early-lane early-top
+	@echo "ci: every check passed"
