@@ -78,8 +78,9 @@ $(LANE_PLACED_NETLIST): $(LANE_PLACED) flow/scripts/write_netlist.tcl
 
 include tools/equiv.mk
 
-# Floorplan and scan targets on the placed lane. The selftest writes a copy with a flipped macro and one
-# with a detector pin on the east edge, and passes only when the check fails on each for that fault.
+# Floorplan and scan targets on the placed lane. The selftest writes a copy with a flipped macro, one
+# with a detector pin on the east edge and one with a lockup latch bypassed, and passes only when the
+# check fails on each for that fault.
 .PHONY: check-floorplan-lane check-floorplan-selftest
 check-floorplan-lane: $(LANE_PLACED) flow/scripts/check_floorplan.tcl
 	$(call layout_make,ddu_lane) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_floorplan.tcl \
@@ -104,3 +105,32 @@ check-floorplan-selftest: $(LANE_PLACED) flow/scripts/check_floorplan.tcl flow/s
 	    RUN_LOG_NAME_STEM=selftest_write BAD_FLOORPLAN_DIR=$(BAD_FLOORPLAN_DIR)
 	@$(call check_bad_floorplan,macro_flipped,orientation: .*north row is MX)
 	@$(call check_bad_floorplan,detector_pin_east,pins: det_valid .*not on the west edge)
+	@$(call check_bad_floorplan,lockup_bypassed,scan: chain .* without a lockup latch)
+
+# Utilization over all levels, from the placed lane and the placed top. UTILIZATION_TARGET may be set
+# in the environment to see the check fail.
+.PHONY: check-utilization
+check-utilization: $(LANE_PLACED) $(TOP_PLACED) flow/scripts/utilization_all.tcl
+	$(call layout_make,tours_ddu) run RUN_SCRIPT=$(CURDIR)/flow/scripts/utilization_all.tcl \
+	    RUN_LOG_NAME_STEM=3_3_place_utilization LANE_DATABASE=$(LANE_PLACED) TOP_DATABASE=$(TOP_PLACED)
+
+# Placement pictures for the documents, about 900 pixels across with the margin that the viewer adds
+draw_placed = $(call layout_make,$(1)) run OPENROAD_EXE=$(VIEWER_EXE) RUN_SCRIPT=$(CURDIR)/flow/scripts/draw.tcl \
+    RUN_LOG_NAME_STEM=3_3_place_document_picture DRAW_DEF=$(call layout_results,$(1))/3_3_place_gp.def \
+    DRAW_IMAGE=$(CURDIR)/doc/images/$(1)_placed.png DRAW_WIDTH=820 QT_QPA_PLATFORM=offscreen
+
+.PHONY: doc-images
+doc-images: $(LANE_PLACED) $(TOP_PLACED) flow/scripts/draw.tcl
+	mkdir -p doc/images
+	$(call draw_placed,ddu_lane)
+	$(call draw_placed,tours_ddu)
+
+# Netlist of the placed top, whose lanes are instances of the lane's own netlist
+TOP_PLACED_NETLIST := $(FLOW_BUILD)/tours_ddu/netlist/tours_ddu.v
+.PHONY: netlist-top
+netlist-top: $(TOP_PLACED_NETLIST)
+$(TOP_PLACED_NETLIST): $(TOP_PLACED) flow/scripts/write_netlist.tcl
+	$(call layout_make,tours_ddu) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_netlist.tcl \
+	    RUN_LOG_NAME_STEM=3_3_place_netlist NETLIST_STAGE=3_3_place_gp NETLIST_DIR=$(@D)
+
+include tools/sim.mk

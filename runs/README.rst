@@ -38,3 +38,43 @@ says otherwise. WNS and TNS are core_clk setup slack in ns.
      - n/a
      - 21,580
      - 700,371
+   * - 2026-12-25-placement-first-outline
+     - ddu_lane
+     - global placement, 2,124.48 x 638.82 um outline
+     - 0.000
+     - 0.000
+     - -0.226
+     - not routed
+     - not routed
+     - 26,765
+     - 395,953
+   * - 2026-12-25-placement-first-outline
+     - tours_ddu
+     - global placement, 2,785.44 x 2,785.86 um die
+     - -0.017
+     - -0.027
+     - 0.107
+     - not routed
+     - not routed
+     - 34,762
+     - 626,674
+   * - 2026-12-25-placement
+     - ddu_lane
+     - global placement, 2,126.40 x 608.58 um outline
+     - 0.000
+     - 0.000
+     - -0.270
+     - not routed
+     - not routed
+     - 26,821
+     - 397,092
+   * - 2026-12-25-placement
+     - tours_ddu
+     - global placement, 2,666.40 x 2,664.90 um die
+     - 0.000
+     - 0.000
+     - 0.110
+     - not routed
+     - not routed
+     - 34,683
+     - 626,128

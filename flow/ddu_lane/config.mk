@@ -28,10 +28,10 @@ export NUM_CORES ?= 4
 
 # Outline
 # The lane takes the size that the top's outline leaves for each of its four lanes (see the top's
-# config): 2124.48 um by 638.82 um, 2213 pairs of sites by 169 rows, so that mid-x lies on a track. The
+# config): 2126.40 um by 608.58 um, 2215 pairs of sites by 161 rows, so that mid-x lies on a track. The
 # core keeps one row and ten sites off the edges, which hold the pins.
-export DIE_AREA = 0 0 2124.48 638.82
-export CORE_AREA = 4.8 3.78 2119.68 635.04
+export DIE_AREA = 0 0 2126.40 608.58
+export CORE_AREA = 4.8 3.78 2121.60 604.80
 
 # Floorplan
 export MAKE_TRACKS = $(COMMON_HOOKS)/tracks.tcl
@@ -50,6 +50,7 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_HOOKS)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(LANE_FLOW)/pins.tcl
 export SCAN_CHAINS = 3
+export SCAN_BRANCH_GATES = u_gate.u_cell
 
 # Later stages
 export HOLD_SLACK_MARGIN = 0.1

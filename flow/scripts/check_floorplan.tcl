@@ -1,9 +1,10 @@
 # Floorplan and scan check of the placed lane
 
 # Targets
-# The specification's Floorplan section derives the lane outline at 60.7% utilization, and the placement
-# density of the config is the upper end that global placement can spread to.
-set utilization_target 60.7
+# The specification's Floorplan section sizes the lane for 782,751 um2 of cells and macros, which
+# is 61.5% of its core (2116.80 by 601.02 um). The placement density of the config is the upper end
+# that global placement can spread to.
+set utilization_target 61.5
 set utilization_tolerance 3.0
 # Keep this much of the TopMetal1 corridor at mid-x clear of straps, room for the trunk and its spacing.
 set corridor_width 20.0
@@ -336,28 +337,85 @@ proc is_inverter {inst} {
     return [string match sg13g2_inv_* [[$inst getMaster] getName]]
 }
 
-# Follow a scan net through buffers and inverters to the scan inputs and scan outputs that it reaches.
-# Placement rebuffers long nets with pairs of inverters, so these count as part of the chain.
-proc scan_loads {net} {
+proc is_lockup_latch {inst} {
+    return [string match sg13g2_dllrq_* [[$inst getMaster] getName]]
+}
+
+# Follow a scan net through buffers, inverters and lockup latches to the scan inputs and scan outputs that
+# it reaches, with the latches passed on the way. Placement rebuffers long nets with pairs of inverters,
+# so these count as part of the chain.
+proc scan_loads {net {latches {}}} {
     set loads {}
     foreach bterm [$net getBTerms] {
-        if {[string match scan_out* [$bterm getName]]} { lappend loads [list port $bterm] }
+        if {[string match scan_out* [$bterm getName]]} { lappend loads [list port $bterm $latches] }
     }
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         set pin [[$iterm getMTerm] getName]
         if {$pin eq "SCD" && [is_scan_flop $inst]} {
-            lappend loads [list flop $inst]
-        } elseif {[is_pass_cell $inst]} {
+            lappend loads [list flop $inst $latches]
+        } elseif {[is_pass_cell $inst] || ($pin eq "D" && [is_lockup_latch $inst])} {
+            set passed [expr {[is_lockup_latch $inst] ? [concat $latches [list $inst]] : $latches}]
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend loads {*}[scan_loads [$output getNet]]
+                    lappend loads {*}[scan_loads [$output getNet] $passed]
                 }
             }
         }
     }
     return $loads
+}
+
+# Find the clock branch of a clock pin: the regional gate that it passes, or the ungated branch
+proc clock_branch {iterm} {
+    for {set step 0} {$step < 32} {incr step} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return "none" }
+        if {[llength [$net getBTerms]]} { return "ungated" }
+        set driver "NULL"
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} { set driver $candidate }
+        }
+        if {$driver eq "NULL"} { return "none" }
+        set inst [$driver getInst]
+        set cell [[$inst getMaster] getName]
+        if {[string match *lgcp* $cell]} {
+            foreach pattern $::env(SCAN_BRANCH_GATES) {
+                if {[string match $pattern [$inst getName]]} { return [$inst getName] }
+            }
+            set iterm [$inst findITerm CLK]
+        } elseif {[is_pass_cell $inst]} {
+            set iterm [$inst findITerm A]
+        } else {
+            return "ungated"
+        }
+    }
+    return "none"
+}
+
+# Check a lockup latch between two neighbours on different branches: clocked from the launching flop's
+# branch, and never held in reset
+proc lockup_fault {latch launch} {
+    set clock_branch [clock_branch [$latch findITerm GATE_N]]
+    set launch_branch [clock_branch [$launch findITerm CLK]]
+    if {$clock_branch ne $launch_branch} {
+        return "[$latch getName] is clocked from $clock_branch, not from the launching branch $launch_branch"
+    }
+    set reset_net [[$latch findITerm RESET_B] getNet]
+    set tied 0
+    if {$reset_net ne "NULL"} {
+        if {[$reset_net getSigType] eq "POWER"} { set tied 1 }
+        foreach candidate [$reset_net getITerms] {
+            if {[$candidate isOutputSignal] && [string match sg13g2_tiehi [[[$candidate getInst] getMaster] getName]]} {
+                set tied 1
+            }
+        }
+    }
+    if {!$tied} {
+        return "[$latch getName] has RESET_B not tied high"
+    }
+    return ""
 }
 
 # Follow a scan enable back through buffers and inverters to its port, which it must reach uninverted
@@ -383,6 +441,8 @@ proc scan_enable_root {iterm} {
 set chained [dict create]
 set lengths {}
 set enable_faults 0
+set branch_faults 0
+set crossings 0
 set scan_failures [llength $failures]
 set scan_inputs 0
 foreach bterm [$block getBTerms] {
@@ -400,6 +460,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
     }
     set net [$in_term getNet]
     set flops {}
+    set launch ""
     set end ""
     while 1 {
         set loads [scan_loads $net]
@@ -407,7 +468,27 @@ for {set index 0} {$index < $chain_count} {incr index} {
             fail scan "chain $index forks or breaks after [llength $flops] flops ([llength $loads] scan loads on [$net getName])"
             break
         }
-        lassign [lindex $loads 0] kind object
+        lassign [lindex $loads 0] kind object latches
+        if {$kind eq "flop" && $launch ne ""} {
+            set from [clock_branch [$launch findITerm CLK]]
+            set to [clock_branch [$object findITerm CLK]]
+            if {$from ne $to} {
+                incr crossings
+                set fault ""
+                if {[llength $latches] == 0} {
+                    set fault "chain $index crosses from $from to $to between [$launch getName] and\
+                        [$object getName] without a lockup latch"
+                } elseif {[llength $latches] > 1} {
+                    set fault "chain $index crosses from $from to $to between [$launch getName] and\
+                        [$object getName] through [llength $latches] lockup latches"
+                } else {
+                    set fault [lockup_fault [lindex $latches 0] $launch]
+                }
+                if {$fault ne "" && [incr branch_faults] <= 10} {
+                    fail scan $fault
+                }
+            }
+        }
         if {$kind eq "port"} {
             set end [$object getName]
             break
@@ -423,6 +504,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
                 fail scan "[$object getName] takes its scan enable from elsewhere than scan_en"
             }
         }
+        set launch $object
         set net [[$object findITerm Q] getNet]
     }
     if {$end eq ""} continue
@@ -436,6 +518,9 @@ for {set index 0} {$index < $chain_count} {incr index} {
     puts "check: chain $index has [llength $flops] flops, [[lindex $flops 0] getName] to [[lindex $flops end] getName]"
 }
 
+if {$branch_faults > 10} {
+    fail scan "[expr {$branch_faults - 10}] more branch changes without a proper lockup latch"
+}
 if {$enable_faults > 10} {
     fail scan "[expr {$enable_faults - 10}] more flops whose scan enable is not scan_en"
 }
@@ -469,8 +554,8 @@ if {[llength $lengths] == $chain_count} {
     }
 }
 if {[llength $failures] == $scan_failures} {
-    pass scan [format "%d chains of %s flops, %d of %d flops chained, %d kept off" $chain_count $lengths \
-        [dict size $chained] $flop_count [dict size $unchained_flops]]
+    pass scan [format "%d chains of %s flops, %d of %d flops chained, %d kept off, %d branch changes each with a lockup latch" \
+        $chain_count $lengths [dict size $chained] $flop_count [dict size $unchained_flops] $crossings]
 }
 
 # Read the shift constraints on top, for their object queries alone

@@ -1,7 +1,6 @@
 # Scan stitching by location
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set chain_count $::env(SCAN_CHAINS)
 set first_port [expr {[info exists ::env(SCAN_FIRST_PORT)] ? $::env(SCAN_FIRST_PORT) : 0}]
 
@@ -57,39 +56,103 @@ foreach share $shares {
     incr chains_left -$chains
 }
 
-# Order each domain in bands from south to north, one band a chain, and snake through rows of 20 um
+# Find the clock branch of a flop: the regional gate that its clock passes (SCAN_BRANCH_GATES names their
+# cells), or the domain's ungated branch. Local gates, buffers and inverters are part of the branch.
+proc scan_clock_branch {iterm gates} {
+    for {set step 0} {$step < 32} {incr step} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return "none" }
+        if {[llength [$net getBTerms]]} { return "ungated" }
+        set driver "NULL"
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} { set driver $candidate }
+        }
+        if {$driver eq "NULL"} { return "ungated" }
+        set inst [$driver getInst]
+        set cell [[$inst getMaster] getName]
+        if {[string match *lgcp* $cell]} {
+            foreach pattern $gates {
+                if {[string match $pattern [$inst getName]]} { return [$inst getName] }
+            }
+            set iterm [$inst findITerm CLK]
+        } elseif {[string match sg13g2_buf_* $cell] || [string match sg13g2_inv_* $cell]} {
+            set iterm [$inst findITerm A]
+        } else {
+            return "ungated"
+        }
+    }
+    return "ungated"
+}
+
+# Order a list of flops along a Hilbert curve, which keeps neighbours close also where a branch is sparse
+# or clustered. The core is cut into square tiles along its long side, each walked from its south-west
+# to its south-east corner, so that each tile ends where the next begins.
+proc scan_order {flops core} {
+    set long_x [expr {[$core dx] >= [$core dy]}]
+    set tile [expr {double(min([$core dx], [$core dy]))}]
+    set size 1024
+    set keyed {}
+    foreach inst $flops {
+        lassign [$inst getLocation] x y
+        set along [expr {$long_x ? $x - [$core xMin] : $y - [$core yMin]}]
+        set across [expr {$long_x ? $y - [$core yMin] : $x - [$core xMin]}]
+        set index [expr {int($along / $tile)}]
+        set u [expr {min($size - 1, max(0, int(($along - $index * $tile) / $tile * $size)))}]
+        set v [expr {min($size - 1, max(0, int($across / $tile * $size)))}]
+        set distance 0
+        for {set step [expr {$size / 2}]} {$step > 0} {set step [expr {$step / 2}]} {
+            set ru [expr {($u & $step) > 0}]
+            set rv [expr {($v & $step) > 0}]
+            incr distance [expr {$step * $step * ((3 * $ru) ^ $rv)}]
+            if {!$rv} {
+                if {$ru} {
+                    set u [expr {$size - 1 - $u}]
+                    set v [expr {$size - 1 - $v}]
+                }
+                lassign [list $v $u] u v
+            }
+        }
+        lappend keyed [list $inst [expr {$index * $size * $size + $distance}]]
+    }
+    return [lmap entry [lsort -integer -index 1 $keyed] { lindex $entry 0 }]
+}
+
+# Order each domain branch by branch, the largest first, every other branch walked backwards so that it
+# starts near where the last one stopped, and cut the order into equal chains. A chain then changes
+# branch at most once for each branch boundary, and gets a lockup latch there.
+set branch_gates $::env(SCAN_BRANCH_GATES)
 set chain_lists {}
 foreach {root chains} $plan {
-    set placed {}
+    set branches {}
     foreach inst [dict get $domains $root] {
-        lassign [$inst getLocation] x y
-        lappend placed [list $inst [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        dict lappend branches [scan_clock_branch [$inst findITerm CLK] $branch_gates] $inst
     }
-    set placed [lsort -real -index 2 $placed]
-    set size [llength $placed]
+    set sizes {}
+    dict for {branch flops} $branches { lappend sizes [list $branch [llength $flops]] }
+    set ordered {}
+    set forward 1
+    foreach entry [lsort -integer -decreasing -index 1 $sizes] {
+        set branch [lindex $entry 0]
+        set walk [scan_order [dict get $branches $branch] [$block getCoreArea]]
+        lappend ordered {*}[expr {$forward ? $walk : [lreverse $walk]}]
+        set forward [expr {!$forward}]
+        puts "scan: $root branch $branch has [lindex $entry 1] flops"
+    }
+    set size [llength $ordered]
     for {set chain 0} {$chain < $chains} {incr chain} {
-        set band [lrange $placed [expr {$chain * $size / $chains}] [expr {($chain + 1) * $size / $chains - 1}]]
-        set rows {}
-        foreach entry $band {
-            dict lappend rows [expr {int([lindex $entry 2] / 20.0)}] $entry
-        }
-        set ordered {}
-        set forward 1
-        foreach row [lsort -integer [dict keys $rows]] {
-            set order [expr {$forward ? "-increasing" : "-decreasing"}]
-            foreach entry [lsort -real $order -index 1 [dict get $rows $row]] {
-                lappend ordered [lindex $entry 0]
-            }
-            set forward [expr {!$forward}]
-        }
+        set piece [lrange $ordered [expr {$chain * $size / $chains}] [expr {($chain + 1) * $size / $chains - 1}]]
         # Never end a chain on a synchronizer's first stage, whose output crosses domains.
-        set last [lindex $ordered end]
-        if {[string match *stage1* [$last getName]] && [llength $ordered] > 1} {
-            set ordered [linsert [lrange $ordered 0 end-1] end-1 $last]
+        set last [lindex $piece end]
+        if {[string match *stage1* [$last getName]] && [llength $piece] > 1} {
+            set piece [linsert [lrange $piece 0 end-1] end-1 $last]
         }
-        lappend chain_lists $ordered
+        lappend chain_lists $piece
     }
 }
+
+set tie_master [[ord::get_db] findMaster sg13g2_tiehi]
+set latch_master [[ord::get_db] findMaster sg13g2_dllrq_1]
+set latch_count 0
 
 # Join each chain from its scan_in port to its scan_out port
 set index $first_port
@@ -98,7 +161,32 @@ foreach chain $chain_lists {
     set out_term [$block findBTerm [format {scan_out[%d]} $index]]
     if {$in_term eq "NULL" || $out_term eq "NULL"} { error "scan: no port pair for chain $index" }
     set previous [$in_term getNet]
+    set previous_flop ""
+    set crossings 0
     foreach inst $chain {
+        # Add a lockup latch where the chain changes branch. It is transparent while the launching flop's
+        # clock is low, so the next flop takes the bit half a cycle later and a late capture clock cannot
+        # race it.
+        if {$previous_flop ne "" && [scan_clock_branch [$previous_flop findITerm CLK] $branch_gates] ne [scan_clock_branch [$inst findITerm CLK] $branch_gates]} {
+            set name "scan_lockup_$latch_count"
+            incr latch_count
+            incr crossings
+            set latch [odb::dbInst_create $block $latch_master $name]
+            set tie [odb::dbInst_create $block $tie_master "${name}_tie"]
+            lassign [$previous_flop getLocation] x y
+            foreach cell [list $latch $tie] {
+                $cell setLocation $x $y
+                $cell setPlacementStatus PLACED
+            }
+            set tie_net [odb::dbNet_create $block "${name}_reset_b"]
+            [$tie findITerm L_HI] connect $tie_net
+            [$latch findITerm RESET_B] connect $tie_net
+            [$latch findITerm GATE_N] connect [[$previous_flop findITerm CLK] getNet]
+            [$latch findITerm D] connect $previous
+            set previous [odb::dbNet_create $block "${name}_q"]
+            [$latch findITerm Q] connect $previous
+        }
+        set previous_flop $inst
         [$inst findITerm SCD] connect $previous
         set q [$inst findITerm Q]
         if {[$q getNet] eq "NULL"} {
@@ -122,6 +210,6 @@ foreach chain $chain_lists {
         $out_term disconnect
         $out_term connect $previous
     }
-    puts "scan: chain $index has [llength $chain] flops, from [[lindex $chain 0] getName] to [[lindex $chain end] getName]"
+    puts "scan: chain $index has [llength $chain] flops and $crossings lockup latches, from [[lindex $chain 0] getName] to [[lindex $chain end] getName]"
     incr index
 }

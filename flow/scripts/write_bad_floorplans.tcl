@@ -41,3 +41,22 @@ set middle_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
 place_pin -pin_name det_valid -layer Metal3 -location [list $east_x $middle_y] -force_to_die_boundary
 write_db $out_dir/detector_pin_east.odb
 puts "bad floorplans: det_valid moved to the east edge in $out_dir/detector_pin_east.odb"
+
+# Bypass the first lockup latch, joining the next flop's scan input to the latch's data net
+set latch ""
+foreach inst [$block getInsts] {
+    if {[string match scan_lockup_* [$inst getName]] && [string match sg13g2_dllrq_* [[$inst getMaster] getName]]} {
+        set latch $inst
+        break
+    }
+}
+if {$latch eq ""} { error "bad floorplans: no lockup latch to bypass" }
+set data_net [[$latch findITerm D] getNet]
+foreach iterm [[[$latch findITerm Q] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $data_net
+    }
+}
+write_db $out_dir/lockup_bypassed.odb
+puts "bad floorplans: [$latch getName] bypassed in $out_dir/lockup_bypassed.odb"

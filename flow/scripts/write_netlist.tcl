@@ -22,5 +22,32 @@ foreach bterm [$block getBTerms] {
 if {$removed == 0} {
     error "netlist: no scan_out port in $design"
 }
+
+# Bypass the chains' lockup latches in that copy too. A latch only passes a flop's output to the next
+# flop's scan input, which scan_en = 0 masks, and it has no counterpart in the RTL.
+set latches {}
+foreach inst [$block getInsts] {
+    if {[string match scan_lockup_* [$inst getName]] && [string match sg13g2_dllrq_* [[$inst getMaster] getName]]} {
+        lappend latches $inst
+    }
+}
+foreach inst $latches {
+    set data_net [[$inst findITerm D] getNet]
+    set out_net [[$inst findITerm Q] getNet]
+    set tie_net [[$inst findITerm RESET_B] getNet]
+    foreach iterm [$out_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $data_net
+        }
+    }
+    foreach iterm [$tie_net getITerms] {
+        if {[$iterm isOutputSignal]} { odb::dbInst_destroy [$iterm getInst] }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+    odb::dbNet_destroy $tie_net
+}
+puts "netlist: [llength $latches] lockup latches bypassed in the copy"
 write_verilog $out_dir/${design}_without_scan_out.v
 puts "netlist: wrote $out_dir/${design}_without_scan_out.v, $removed scan outputs removed"

@@ -18,12 +18,16 @@ set lane_master [[ord::get_db] findMaster ddu_lane]
 set lane_width [expr {[$lane_master getWidth] / double($dbu)}]
 set lane_height [expr {[$lane_master getHeight] / double($dbu)}]
 set lane_margin 20.0
-set lane_channel 40.0
 set lane_left [expr {$core_left + $lane_margin}]
-set lane_right [expr {$lane_left + $lane_width}]
 set lane_middle_x [expr {$lane_left + $lane_width / 2}]
+
+# Keep the lanes on the 0.42 um track grid of their pins, to which placement would round them up. The
+# channels between lanes are therefore 95 tracks (39.90 um), the most that stays within 40 um.
+set track_pitch 0.42
+set lane_channel [expr {floor(40.0 / $track_pitch) * $track_pitch}]
+set lane_top [expr {floor(($core_top - $lane_margin) / $track_pitch + 1e-6) * $track_pitch}]
 set lane_bottoms {}
 for {set lane 0} {$lane < 4} {incr lane} {
-    lappend lane_bottoms [expr {$core_top - $lane_margin - ($lane + 1) * $lane_height - $lane * $lane_channel}]
+    set bottom [expr {$lane_top - ($lane + 1) * $lane_height - $lane * $lane_channel}]
+    lappend lane_bottoms [expr {round($bottom / $track_pitch) * $track_pitch}]
 }
-set column_left [expr {$lane_right + $lane_channel}]
