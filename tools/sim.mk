@@ -54,11 +54,12 @@ scan_top = $(call sim_run,scan shift of the top,$(3),$(SIM_NETLIST_FLAGS) --top 
 
 .PHONY: scan-sim-lane scan-sim-top scan-sim-selftest
 scan-sim-lane: $(LANE_PLACED_NETLIST) $(SIM_CELLS)
-	@echo "scan: lane netlist $(LANE_PLACED_NETLIST)"
+	@echo "scan: lane netlist $(LANE_PLACED_NETLIST), $$(grep -c '^ *sg13g2_df' $(LANE_PLACED_NETLIST)) flops without scan"
 	@$(call scan_lane,$(LANE_PLACED_NETLIST),$(SIM_DIR)/scan_lane.log)
 
 scan-sim-top: $(TOP_PLACED_NETLIST) $(LANE_PLACED_NETLIST) $(SIM_CELLS)
 	@echo "scan: top netlist $(TOP_PLACED_NETLIST) with lane netlist $(LANE_PLACED_NETLIST)"
+	@echo "scan: $$(grep -c '^ *sg13g2_df' $(TOP_PLACED_NETLIST)) flops without scan at the top, $$(grep -c '^ *sg13g2_df' $(LANE_PLACED_NETLIST)) in each lane"
 	@$(call scan_top,$(TOP_PLACED_NETLIST),$(LANE_PLACED_NETLIST),$(SIM_DIR)/scan_top.log)
 
 # Three netlists with one scan fault each, all of which must fail the shift: two flops' scan inputs
@@ -98,21 +99,29 @@ xcheck: $(FLOW_RTL) tests/xcheck/xcheck_tb.sv
 	@echo "xcheck: RTL from rtl/"
 	@$(call xcheck_run,$(FLOW_RTL),$(SIM_DIR)/xcheck.log)
 
-# A copy of the RTL in which apb_pslverr has lost its reset value must fail the check on that output
+# Two copies of the RTL that must fail the check, each on the output that lost its reset value:
+# apb_pslverr in the APB block, and out_valid in the output FIFO, which the link-down branch clears
+# only a few out_clk cycles after release.
 XCHECK_BAD_DIR = $(SIM_DIR)/xcheck_selftest
+define xcheck_expect_failure
+	mkdir -p $(XCHECK_BAD_DIR)/$(1)
+	@cp $(FLOW_RTL) $(XCHECK_BAD_DIR)/$(1)/
+	sed -i "0,/$(3) *<= 1'b0;/{/$(3) *<= 1'b0;/d}" $(XCHECK_BAD_DIR)/$(1)/$(2)
+	! cmp -s rtl/$(2) $(XCHECK_BAD_DIR)/$(1)/$(2)
+	@diff rtl/$(2) $(XCHECK_BAD_DIR)/$(1)/$(2) || true
+	@status=0; ( $(call xcheck_run,$(addprefix $(XCHECK_BAD_DIR)/$(1)/,$(notdir $(FLOW_RTL))),$(XCHECK_BAD_DIR)/$(1)/xcheck.log) ) \
+	    > $(XCHECK_BAD_DIR)/$(1)/xcheck.out 2>&1 || status=$$?; \
+	grep -m 3 'is unknown' $(XCHECK_BAD_DIR)/$(1)/xcheck.out; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL four-state' $(XCHECK_BAD_DIR)/$(1)/xcheck.out \
+	    && grep -q '^xcheck: $(4) is unknown' $(XCHECK_BAD_DIR)/$(1)/xcheck.out; then \
+	    echo "xcheck selftest: the RTL without the $(4) reset fails as it must"; \
+	else \
+	    echo "FAIL xcheck selftest: the missing $(4) reset was not caught (status $$status)"; exit 1; \
+	fi
+endef
+
 xcheck-selftest: $(FLOW_RTL) tests/xcheck/xcheck_tb.sv
 	rm -rf $(XCHECK_BAD_DIR)
-	mkdir -p $(XCHECK_BAD_DIR)/rtl
-	cp $(FLOW_RTL) $(XCHECK_BAD_DIR)/rtl/
-	sed -i "0,/pslverr <= 1'b0;/{/pslverr <= 1'b0;/d}" $(XCHECK_BAD_DIR)/rtl/ddu_top_apb.v
-	! cmp -s rtl/ddu_top_apb.v $(XCHECK_BAD_DIR)/rtl/ddu_top_apb.v
-	@diff rtl/ddu_top_apb.v $(XCHECK_BAD_DIR)/rtl/ddu_top_apb.v || true
-	@status=0; ( $(call xcheck_run,$(addprefix $(XCHECK_BAD_DIR)/,$(FLOW_RTL)),$(XCHECK_BAD_DIR)/xcheck.log) ) \
-	    > $(XCHECK_BAD_DIR)/xcheck.out 2>&1 || status=$$?; \
-	grep -m 3 'is unknown' $(XCHECK_BAD_DIR)/xcheck.out; \
-	if [ $$status -ne 0 ] && grep -q '^FAIL four-state' $(XCHECK_BAD_DIR)/xcheck.out \
-	    && grep -q '^xcheck: apb_pslverr is unknown' $(XCHECK_BAD_DIR)/xcheck.out; then \
-	    echo "PASS xcheck selftest: the RTL without the apb_pslverr reset fails as it must"; \
-	else \
-	    echo "FAIL xcheck selftest: the missing reset was not caught (status $$status)"; exit 1; \
-	fi
+	$(call xcheck_expect_failure,pslverr,ddu_top_apb.v,pslverr,apb_pslverr)
+	$(call xcheck_expect_failure,out_valid,ddu_top_outfifo.v,out_valid,out_valid)
+	@echo "PASS xcheck selftest: every faulty RTL copy failed"
