@@ -346,6 +346,12 @@ Which pixels update
    each accepted pixel enters L2 selects the 1st, 3rd, 5th and later odd
    accepted pixels.
 
+Configuration changes during traffic
+   A pixel takes ``cfg_rate`` as captured in cycle *a* + 7 and
+   ``cfg_flush_pixels`` as captured in cycle *a* + 8. ``cfg_idle_cycles`` is
+   compared in every cycle with the value captured in that cycle. Values
+   changed between these points apply to the later pixels only.
+
 Learn mode
    With ``cfg_learn`` set for a lane, every selected pixel updates the
    covariance and the mean, whatever its decision. Candidates are still
