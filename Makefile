@@ -4,7 +4,7 @@ include flow/flow.mk
 
 SIGNOFF ?= signoff
 PYTHON ?= python3
-JOBS ?= 4
+JOBS ?= 8
 CI_OUT := build/ci
 
 LANE_PLACED_DEF := $(call layout_results,ddu_lane)/3_3_place_gp.def
@@ -15,7 +15,7 @@ help:
 	@echo "make ci              the checks that run on every landing"
 	@echo "make model-test      the reference model's own tests"
 	@echo "make cases           regenerate tests/cases from the model"
-	@echo "make function-lane   sign-off lock, design and testbench checks of the lane"
+	@echo "make function-lane   sign-off lock, design, testbench and mutant checks of the lane"
 	@echo "make function-top    the same for the top"
 	@echo "make place-lane      synthesis, floorplan and global placement of the lane"
 	@echo "make place-top       the same for the top, with the lane's abstract"
@@ -34,10 +34,10 @@ cases:
 
 # Function checks of each level, each in a folder of its own
 function-lane:
-	$(SIGNOFF) run signoff/ddu_lane.toml -j $(JOBS) --only lock,design,bench --out $(CI_OUT)/function/ddu_lane
+	$(SIGNOFF) run signoff/ddu_lane.toml -j $(JOBS) --only lock,design,bench,mutants --out $(CI_OUT)/function/ddu_lane
 
 function-top:
-	$(SIGNOFF) run signoff/tours_ddu.toml -j $(JOBS) --only lock,design,bench --out $(CI_OUT)/function/tours_ddu
+	$(SIGNOFF) run signoff/tours_ddu.toml -j $(JOBS) --only lock,design,bench,mutants --out $(CI_OUT)/function/tours_ddu
 
 # Constraints before routing
 early-lane: $(LANE_PLACED)
