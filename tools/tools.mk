@@ -8,5 +8,8 @@ EQUIV_EXE ?= /usr/local/bin/eqcheck
 # Synthesis of one level: $(call run_synthesis,LEVEL,OUT_DIR)
 run_synthesis = $(SYNTH_EXE) tools/synth.tcl $(1) $(2) > $(2)/synth.log 2>&1; status=$$?; tail -n 25 $(2)/synth.log; exit $$status
 
-# Place and route: the layout flow runs the router in place of its own binary
-PNR_FLOW_VARS = OPENROAD_EXE=$(PNR_EXE)
+# Place and route: the layout flow runs the router in place of its own binary. laypnr's tree builder
+# takes a skew bound (CTS_MAX_SKEW of the level's config), and its repair_clock_tree evens out the
+# tree once the regional gate has been moved ahead of it.
+PNR_FLOW_VARS = OPENROAD_EXE=$(PNR_EXE) CTS_TOOL_ARGS='-max_skew $$(CTS_MAX_SKEW)' \
+    CLOCK_BALANCE_TCL=$(CURDIR)/tools/clock_balance.tcl
