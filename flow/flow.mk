@@ -59,6 +59,37 @@ $(TOP_PLACED): $(TOP_NETLIST) constraints/tours_ddu.func.sdc $(wildcard flow/tou
     $(LANE_ABSTRACT)/ddu_lane.lef
 	$(call place_level,tours_ddu,$(TOP_NETLIST))
 
+# Clock tree, routing and finishing of the lane. Each stage goes on from the last one's database, and make
+# is told that the netlist, its constraints and the placement are given, so the earlier stages stay.
+LANE_RESULTS := $(call layout_results,ddu_lane)
+LANE_CTS := $(LANE_RESULTS)/4_cts.odb
+LANE_ROUTED := $(LANE_RESULTS)/5_route.odb
+LANE_FINAL := $(LANE_RESULTS)/6_final.gds
+lane_given = SYNTH_NETLIST_FILES=$(LANE_NETLIST) \
+    $(foreach file,1_2_yosys.v 1_2_yosys.sdc 3_3_place_gp.odb $(1),-o $(LANE_RESULTS)/$(file))
+
+.PHONY: cts-lane route-lane final-lane
+cts-lane: $(LANE_CTS)
+route-lane: $(LANE_ROUTED)
+final-lane: $(LANE_FINAL)
+
+$(LANE_CTS): $(LANE_PLACED) flow/scripts/post_cts.tcl flow/scripts/clock_report.tcl tools/clock_balance.tcl tools/tools.mk
+	rm -f $(LANE_RESULTS)/3_4_* $(LANE_RESULTS)/3_5_* $(LANE_RESULTS)/3_place.* $(LANE_RESULTS)/[456]_*
+	$(call layout_make,ddu_lane) $(call lane_given) $@
+	$(call layout_make,ddu_lane) run RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_report.tcl \
+	    RUN_LOG_NAME_STEM=4_cts_clock CLOCK_STAGE=4_cts
+
+$(LANE_ROUTED): $(LANE_CTS)
+	rm -f $(LANE_RESULTS)/[56]_*
+	$(call layout_make,ddu_lane) $(call lane_given,4_cts.odb 4_cts.sdc) $@ $(LANE_RESULTS)/5_route.sdc
+
+$(LANE_FINAL): $(LANE_ROUTED) flow/scripts/final_slack.tcl
+	rm -f $(LANE_RESULTS)/6_*
+	$(call layout_make,ddu_lane) $(call lane_given,4_cts.odb 4_cts.sdc 5_route.odb 5_route.sdc) finish
+	$(call layout_make,ddu_lane) run RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_report.tcl \
+	    RUN_LOG_NAME_STEM=6_final_clock CLOCK_STAGE=6_final CLOCK_SPEF=$(LANE_RESULTS)/6_final.spef
+	$(call layout_make,ddu_lane) elapsed
+
 # Lane abstract from its placement: the LEF, and a timing view for each corner written in a session of
 # its own, so that the fast view keeps the fast clock-to-output times.
 $(LANE_ABSTRACT)/ddu_lane.lef: $(LANE_PLACED) flow/scripts/write_abstract.tcl

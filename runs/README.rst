@@ -78,3 +78,43 @@ says otherwise. WNS and TNS are core_clk setup slack in ns.
      - not routed
      - 34,683
      - 626,128
+   * - 2026-12-25-lane-route
+     - ddu_lane
+     - clock tree and repair, placement estimates
+     - 0.000 (slack 0.432)
+     - 0.000
+     - 0.100
+     - not routed
+     - not routed
+     - 25,516
+     - 392,691
+   * - 2026-12-25-lane-route
+     - ddu_lane
+     - global route and repair, route estimates
+     - 0.000 (slack 0.273)
+     - 0.000
+     - 0.100
+     - 2 gcell edges, 1 track each over the adjusted capacity
+     - not routed
+     - 25,831
+     - 395,583
+   * - 2026-12-25-lane-route
+     - ddu_lane
+     - GDS, flow's final report on extracted parasitics
+     - 0.000 (slack 0.241)
+     - 0.000
+     - 0.084
+     - as at global route
+     - 0 router violations
+     - 25,850
+     - 395,686
+   * - 2026-12-25-lane-route
+     - ddu_lane
+     - GDS, sign-off slack, electrical, clocks, routing, antenna
+     - 0.000 (slack 0.086)
+     - 0.000
+     - 0.068
+     - as at global route
+     - 0 router violations
+     - 25,850
+     - 395,686

@@ -52,6 +52,22 @@ export PRE_IO_PLACEMENT_TCL = $(LANE_FLOW)/pins.tcl
 export SCAN_CHAINS = 3
 export SCAN_BRANCH_GATES = u_gate.u_cell
 
-# Later stages
-export HOLD_SLACK_MARGIN = 0.1
+# Clock tree
+# Liberty's fanout limit of 8 binds the clock pins too. CTS_ARGS replaces the cluster size of the
+# flow, so the size is given again there, beside the router's own options from tools/.
 export CTS_CLUSTER_SIZE = 8
+# Bound the skew that the tree may spend on timing, inside the specification's 0.6 ns per partition.
+export CTS_MAX_SKEW = 0.4
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) $(CTS_TOOL_ARGS)
+# Repair timing only once the port budgets follow the built tree, in the hook.
+export SKIP_CTS_REPAIR_TIMING = 1
+export REGIONAL_CLOCK_GATE = u_gate.u_cell
+export POST_CTS_TCL = $(COMMON_HOOKS)/post_cts.tcl
+export CONSTRAINTS_FILE = $(SDC_FILE)
+# Keep 0.1 ns of hold in hand, which the SRAMs' address and data inputs need.
+export HOLD_SLACK_MARGIN = 0.1
+
+# Finishing
+# Fill without decap cells, which break Metal1 spacing (M1.b) beside the cells.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export POST_FINAL_REPORT_TCL = $(COMMON_HOOKS)/final_slack.tcl

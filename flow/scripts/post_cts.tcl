@@ -1,0 +1,46 @@
+# Timing repair behind the clock tree
+
+# Put the regional gate first behind the clock pin
+# The tree builder hangs the gate on a leaf of the ungated branch. Its clock pin is joined to the
+# port's net instead, as the clock plan has it, and the tree is evened out again by the router's own
+# hook, so that the enable register and the other ungated registers stay balanced with the gated ones.
+if {![info exists ::env(CLOCK_BALANCE_TCL)]} {
+    error "post-cts: CLOCK_BALANCE_TCL names no hook to even out the tree after the gate moves"
+}
+set block [ord::get_db_block]
+set gate [$block findInst $::env(REGIONAL_CLOCK_GATE)]
+set gate_clock [$gate findITerm CLK]
+set net [$gate_clock getNet]
+while {[llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
+        error "post-cts: no buffer path from [$gate getName] back to the clock port"
+    }
+    set net [[$driver findITerm A] getNet]
+}
+$gate_clock disconnect
+$gate_clock connect $net
+puts "post-cts: [$gate getName] clocked from the port net [$net getName]"
+estimate_parasitics -placement
+source $::env(CLOCK_BALANCE_TCL)
+
+# Read the constraints again, so that the port budgets count from the built tree's mean arrival.
+# The flow has dropped SDC_FILE by this step, so the path comes under a name of its own.
+set ::clock_tree_built 1
+read_sdc $::env(CONSTRAINTS_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+puts "post-cts: constraints read again from $::env(CONSTRAINTS_FILE)"
+
+# Repair setup and hold
+repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -match_cell_footprint -verbose
+
+# Legalize the repair cells
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_wns -digits 3
+report_tns -digits 3
