@@ -1,5 +1,9 @@
 # Tours-DDU build and checks
 
+# Kit and flow locations of this machine, unless the environment gives them
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
 include flow/flow.mk
 
 SIGNOFF ?= signoff
@@ -43,7 +47,7 @@ function-top:
 early-lane: $(LANE_PLACED)
 	$(SIGNOFF) run signoff/ddu_lane.toml -j $(JOBS) --early $(LANE_PLACED_DEF) --out $(CI_OUT)/early/ddu_lane
 
-early-top: $(TOP_NETLIST)
+early-top: $(TOP_NETLIST) $(LANE_ABSTRACT)/ddu_lane.lef
 	$(SIGNOFF) run signoff/tours_ddu.toml -j $(JOBS) --early $(TOP_NETLIST) --out $(CI_OUT)/early/tours_ddu
 
 # The lane's flow through global placement, its equivalence with the RTL and its floorplan targets
