@@ -5,7 +5,7 @@ include tools/tools.mk
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD := $(CURDIR)/build/flow
 FLOW_RTL := $(sort $(wildcard rtl/*.v))
-FLOW_SCRIPTS := $(wildcard flow/scripts/*.tcl)
+PLACE_SCRIPTS := $(addprefix flow/scripts/,tracks.tcl fastroute.tcl scan_swap.tcl scan_stitch.tcl place_report.tcl draw.tcl)
 VIEWER_EXE ?= openroad
 
 # The layout flow of one level, writing under build/flow/LEVEL
@@ -52,10 +52,11 @@ define place_level
 	    DRAW_IMAGE=$(FLOW_BUILD)/$(1)/$(1)_placed.png QT_QPA_PLATFORM=offscreen
 endef
 
-$(LANE_PLACED): $(LANE_NETLIST) constraints/ddu_lane.func.sdc $(wildcard flow/ddu_lane/*) $(FLOW_SCRIPTS)
+$(LANE_PLACED): $(LANE_NETLIST) constraints/ddu_lane.func.sdc $(wildcard flow/ddu_lane/*) $(PLACE_SCRIPTS)
 	$(call place_level,ddu_lane,$(LANE_NETLIST))
 
-$(TOP_PLACED): $(TOP_NETLIST) constraints/tours_ddu.func.sdc $(wildcard flow/tours_ddu/*) $(FLOW_SCRIPTS) \
+TOP_PLACE_FILES := $(addprefix flow/tours_ddu/,config.mk geometry.tcl macros.tcl pdn.tcl pins.tcl rows.tcl)
+$(TOP_PLACED): $(TOP_NETLIST) constraints/tours_ddu.func.sdc $(TOP_PLACE_FILES) $(PLACE_SCRIPTS) \
     $(LANE_ABSTRACT)/ddu_lane.lef
 	$(call place_level,tours_ddu,$(TOP_NETLIST))
 
@@ -73,7 +74,8 @@ cts-lane: $(LANE_CTS)
 route-lane: $(LANE_ROUTED)
 final-lane: $(LANE_FINAL)
 
-$(LANE_CTS): $(LANE_PLACED) flow/scripts/post_cts.tcl flow/scripts/clock_report.tcl tools/clock_balance.tcl tools/tools.mk
+$(LANE_CTS): $(LANE_PLACED) flow/scripts/post_cts.tcl flow/scripts/clock_arrival.tcl flow/scripts/clock_report.tcl \
+    tools/clock_balance.tcl tools/tools.mk
 	rm -f $(LANE_RESULTS)/3_4_* $(LANE_RESULTS)/3_5_* $(LANE_RESULTS)/3_place.* $(LANE_RESULTS)/[456]_*
 	$(call layout_make,ddu_lane) $(call lane_given) $@
 	$(call layout_make,ddu_lane) run RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_report.tcl \
@@ -90,13 +92,49 @@ $(LANE_FINAL): $(LANE_ROUTED) flow/scripts/final_slack.tcl
 	    RUN_LOG_NAME_STEM=6_final_clock CLOCK_STAGE=6_final CLOCK_SPEF=$(LANE_RESULTS)/6_final.spef
 	$(call layout_make,ddu_lane) elapsed
 
-# Lane abstract from its placement: the LEF, and a timing view for each corner written in a session of
-# its own, so that the fast view keeps the fast clock-to-output times.
-$(LANE_ABSTRACT)/ddu_lane.lef: $(LANE_PLACED) flow/scripts/write_abstract.tcl
+# Clock trunk and trees, routing and finishing of the top, stage by stage as for the lane. The trunk is
+# balanced against the lanes' final clock report.
+TOP_RESULTS := $(call layout_results,tours_ddu)
+TOP_CTS := $(TOP_RESULTS)/4_cts.odb
+TOP_ROUTED := $(TOP_RESULTS)/5_route.odb
+TOP_FINAL := $(TOP_RESULTS)/6_final.gds
+top_given = SYNTH_NETLIST_FILES=$(TOP_NETLIST) \
+    $(foreach file,1_2_yosys.v 1_2_yosys.sdc 3_3_place_gp.odb $(1),-o $(TOP_RESULTS)/$(file))
+TOP_CTS_SCRIPTS := flow/scripts/post_cts.tcl flow/scripts/clock_arrival.tcl flow/scripts/clock_report.tcl \
+    flow/tours_ddu/clock_trunk.tcl flow/tours_ddu/trunk_balance.tcl tools/clock_balance.tcl tools/trunk_routing.tcl
+
+.PHONY: cts-top route-top final-top
+cts-top: $(TOP_CTS)
+route-top: $(TOP_ROUTED)
+final-top: $(TOP_FINAL)
+
+$(TOP_CTS): $(TOP_PLACED) $(TOP_CTS_SCRIPTS) tools/tools.mk $(LANE_FINAL)
+	rm -f $(TOP_RESULTS)/3_4_* $(TOP_RESULTS)/3_5_* $(TOP_RESULTS)/3_place.* $(TOP_RESULTS)/[456]_*
+	$(call layout_make,tours_ddu) $(call top_given) $@
+	$(call layout_make,tours_ddu) run RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_report.tcl \
+	    RUN_LOG_NAME_STEM=4_cts_clock CLOCK_STAGE=4_cts
+
+$(TOP_ROUTED): $(TOP_CTS) flow/tours_ddu/pre_global_route.tcl
+	rm -f $(TOP_RESULTS)/[56]_*
+	$(call layout_make,tours_ddu) $(call top_given,4_cts.odb 4_cts.sdc) $@ $(TOP_RESULTS)/5_route.sdc
+
+$(TOP_FINAL): $(TOP_ROUTED) flow/scripts/final_slack.tcl
+	rm -f $(TOP_RESULTS)/6_*
+	$(call layout_make,tours_ddu) $(call top_given,4_cts.odb 4_cts.sdc 5_route.odb 5_route.sdc) finish
+	$(call layout_make,tours_ddu) run RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_report.tcl \
+	    RUN_LOG_NAME_STEM=6_final_clock CLOCK_STAGE=6_final CLOCK_SPEF=$(TOP_RESULTS)/6_final.spef
+	$(call layout_make,tours_ddu) elapsed
+
+# Lane abstract from its routed database: the LEF, and a timing view for each corner written in a
+# session of its own, so that the fast view keeps the fast clock-to-output times. The views carry the
+# lane's built tree and extracted parasitics.
+$(LANE_ABSTRACT)/ddu_lane.lef: $(LANE_FINAL) flow/scripts/write_abstract.tcl constraints/ddu_lane.func.sdc
+	rm -rf $(LANE_ABSTRACT)
 	mkdir -p $(LANE_ABSTRACT)
 	for corner in slow typ fast; do \
 	    $(call layout_make,ddu_lane) run CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/scripts/write_abstract.tcl \
-	        RUN_LOG_NAME_STEM=abstract_$$corner ABSTRACT_DIR=$(LANE_ABSTRACT) || exit 1; \
+	        RUN_LOG_NAME_STEM=abstract_$$corner ABSTRACT_DIR=$(LANE_ABSTRACT) ABSTRACT_STAGE=6_final \
+	        ABSTRACT_SDC=$(CURDIR)/constraints/ddu_lane.func.sdc ABSTRACT_OPEN_LAYER=TopMetal1 || exit 1; \
 	done
 
 # Netlist of the placed lane, and a copy without the scan outputs for the equivalence check
@@ -165,3 +203,6 @@ $(TOP_PLACED_NETLIST): $(TOP_PLACED) flow/scripts/write_netlist.tcl
 	    RUN_LOG_NAME_STEM=3_3_place_netlist NETLIST_STAGE=3_3_place_gp NETLIST_DIR=$(@D)
 
 include tools/sim.mk
+
+include flow/views.mk
+include flow/checks_layout.mk

@@ -48,3 +48,36 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Scan lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch holds the last bit of one clock branch for half a cycle where a scan chain passes to another branch"
+
+# Supply from the ring, six points a side on each of its lines, as the chip's grid feeds the block
+[power]
+sources.VDD = [
+    ["TopMetal2", 250.0, 9.52], ["TopMetal2", 680.0, 9.52], ["TopMetal2", 1110.0, 9.52],
+    ["TopMetal2", 1540.0, 9.52], ["TopMetal2", 1970.0, 9.52], ["TopMetal2", 2400.0, 9.52],
+    ["TopMetal2", 250.0, 2655.38], ["TopMetal2", 680.0, 2655.38], ["TopMetal2", 1110.0, 2655.38],
+    ["TopMetal2", 1540.0, 2655.38], ["TopMetal2", 1970.0, 2655.38], ["TopMetal2", 2400.0, 2655.38],
+    ["TopMetal1", 10.54, 250.0], ["TopMetal1", 10.54, 680.0], ["TopMetal1", 10.54, 1110.0],
+    ["TopMetal1", 10.54, 1540.0], ["TopMetal1", 10.54, 1970.0], ["TopMetal1", 10.54, 2400.0],
+    ["TopMetal1", 2655.86, 250.0], ["TopMetal1", 2655.86, 680.0], ["TopMetal1", 2655.86, 1110.0],
+    ["TopMetal1", 2655.86, 1540.0], ["TopMetal1", 2655.86, 1970.0], ["TopMetal1", 2655.86, 2400.0],
+]
+sources.VSS = [
+    ["TopMetal2", 250.0, 24.52], ["TopMetal2", 680.0, 24.52], ["TopMetal2", 1110.0, 24.52],
+    ["TopMetal2", 1540.0, 24.52], ["TopMetal2", 1970.0, 24.52], ["TopMetal2", 2400.0, 24.52],
+    ["TopMetal2", 250.0, 2640.38], ["TopMetal2", 680.0, 2640.38], ["TopMetal2", 1110.0, 2640.38],
+    ["TopMetal2", 1540.0, 2640.38], ["TopMetal2", 1970.0, 2640.38], ["TopMetal2", 2400.0, 2640.38],
+    ["TopMetal1", 25.54, 250.0], ["TopMetal1", 25.54, 680.0], ["TopMetal1", 25.54, 1110.0],
+    ["TopMetal1", 25.54, 1540.0], ["TopMetal1", 25.54, 1970.0], ["TopMetal1", 25.54, 2400.0],
+    ["TopMetal1", 2640.86, 250.0], ["TopMetal1", 2640.86, 680.0], ["TopMetal1", 2640.86, 1110.0],
+    ["TopMetal1", 2640.86, 1540.0], ["TopMetal1", 2640.86, 1970.0], ["TopMetal1", 2640.86, 2400.0],
+]
+
+# Layout rule decks: the extra rules are left out at this size, as at a release
+[decks]
+extra_rules = false

@@ -2,8 +2,9 @@
 
 # Put the regional gate first behind the clock pin
 # The tree builder hangs the gate on a leaf of the ungated branch. Its clock pin is joined to the
-# port's net instead, as the clock plan has it, and the tree is evened out again by the router's own
-# hook, so that the enable register and the other ungated registers stay balanced with the gated ones.
+# root net of the tree instead (the port's net, or REGIONAL_CLOCK_NET), as the clock plan has it, and the
+# tree is evened out again by the router's own hook, so that the enable register and the other ungated
+# registers stay balanced with the gated ones.
 if {![info exists ::env(CLOCK_BALANCE_TCL)]} {
     error "post-cts: CLOCK_BALANCE_TCL names no hook to even out the tree after the gate moves"
 }
@@ -11,7 +12,8 @@ set block [ord::get_db_block]
 set gate [$block findInst $::env(REGIONAL_CLOCK_GATE)]
 set gate_clock [$gate findITerm CLK]
 set net [$gate_clock getNet]
-while {[llength [$net getBTerms]] == 0} {
+set root_name [expr {[info exists ::env(REGIONAL_CLOCK_NET)] ? $::env(REGIONAL_CLOCK_NET) : ""}]
+while {[llength [$net getBTerms]] == 0 && [$net getName] ne $root_name} {
     set driver ""
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
@@ -26,6 +28,11 @@ $gate_clock connect $net
 puts "post-cts: [$gate getName] clocked from the port net [$net getName]"
 estimate_parasitics -placement
 source $::env(CLOCK_BALANCE_TCL)
+
+# Balance the trunk's branches, where the level has a trunk
+if {[info exists ::env(CLOCK_TRUNK_BALANCE_TCL)]} {
+    source $::env(CLOCK_TRUNK_BALANCE_TCL)
+}
 
 # Read the constraints again, so that the port budgets count from the built tree's mean arrival.
 # The flow has dropped SDC_FILE by this step, so the path comes under a name of its own.

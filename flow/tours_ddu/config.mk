@@ -18,6 +18,7 @@ export SDC_FILE = $(FLOW_ROOT)/constraints/tours_ddu.func.sdc
 export ADDITIONAL_LEFS = $(LANE_ABSTRACT)/ddu_lane.lef
 export ADDITIONAL_SLOW_LIBS = $(LANE_ABSTRACT)/ddu_lane_slow.lib
 export ADDITIONAL_FAST_LIBS = $(LANE_ABSTRACT)/ddu_lane_fast.lib
+export ADDITIONAL_GDS = $(FLOW_ROOT)/build/flow/ddu_lane/results/ihp-sg13g2/ddu_lane/base/6_final.gds
 
 # Corners
 export CORNERS = slow fast
@@ -61,6 +62,28 @@ export SCAN_CHAINS = 4
 export SCAN_BRANCH_GATES = u_solver_gate.u_cell
 export SCAN_FIRST_PORT = 12
 
-# Later stages
-export HOLD_SLACK_MARGIN = 0.1
+# Clock tree
+# The trunk is built by script ahead of the tree builder, which then builds the top's own trees below it.
+# Liberty's fanout limit of 8 binds the clock pins too. CTS_ARGS replaces the cluster size of the flow,
+# so the size is given again there, beside the router's own options from tools/.
+export PRE_CTS_TCL = $(TOP_FLOW)/clock_trunk.tcl
 export CTS_CLUSTER_SIZE = 8
+export CTS_MAX_SKEW = 0.4
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) $(CTS_TOOL_ARGS)
+# Repair timing only once the port budgets follow the built tree, in the hook.
+export SKIP_CTS_REPAIR_TIMING = 1
+export REGIONAL_CLOCK_GATE = u_solver_gate.u_cell
+export REGIONAL_CLOCK_NET = clock_top_root
+export CLOCK_TRUNK_BALANCE_TCL = $(TOP_FLOW)/trunk_balance.tcl
+export LANE_CLOCK_REPORT ?= $(FLOW_ROOT)/build/flow/ddu_lane/reports/ihp-sg13g2/ddu_lane/base/6_final_clock.txt
+export POST_CTS_TCL = $(COMMON_HOOKS)/post_cts.tcl
+export CONSTRAINTS_FILE = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 0.1
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
+
+# Finishing
+# Fill without decap cells, which break Metal1 spacing (M1.b) beside the cells.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export POST_FINAL_REPORT_TCL = $(COMMON_HOOKS)/final_slack.tcl
