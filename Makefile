@@ -55,3 +55,27 @@ flow-ci: place-lane equiv-lane equiv-lane-selftest check-floorplan-lane check-fl
 
 ci: model-test function-lane function-top flow-ci early-lane early-top
 	@echo "ci: every check passed"
+
+# Full sign-off: both levels from the RTL to GDS and hand-off views, the sign-off command on each level
+# in full, then the project's own checks and their selftests. The top's run needs the lane's.
+SIGNOFF_OUT := build/signoff
+OWN_CHECKS := flat-timing clock-report check-gated-share check-topmetal2 hold-cells check-utilization \
+    scan-sim-final-lane scan-sim-final-top xcheck
+OWN_SELFTESTS := flat-timing-selftest clock-report-selftest check-gated-share-selftest check-topmetal2-selftest \
+    hold-cells-selftest scan-sim-final-lane-selftest scan-sim-final-top-selftest xcheck-selftest
+
+.PHONY: signoff signoff-lane signoff-top own-checks own-selftests
+signoff: signoff-lane signoff-top own-checks own-selftests
+	@echo "signoff: both levels and the project's own checks ran; see $(SIGNOFF_OUT)/*/report.json"
+
+signoff-lane: views-lane
+	$(SIGNOFF) run signoff/ddu_lane.toml -j $(JOBS) --out $(SIGNOFF_OUT)/ddu_lane
+
+signoff-top: views-top signoff-lane
+	$(SIGNOFF) run signoff/tours_ddu.toml -j $(JOBS) --out $(SIGNOFF_OUT)/tours_ddu
+
+own-checks: views-lane views-top
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
+
+own-selftests: views-lane views-top
+	$(MAKE) --no-print-directory -k $(OWN_SELFTESTS)

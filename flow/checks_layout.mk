@@ -9,7 +9,7 @@ endif
 # final-lane). The top moves to 6_final once it is routed.
 CHECKS_DIR := $(FLOW_BUILD)/checks_layout
 CHECKS_LANE_STAGE ?= 6_final
-CHECKS_TOP_STAGE ?= 3_3_place_gp
+CHECKS_TOP_STAGE ?= 6_final
 CHECKS_LANE_RESULTS = $(call layout_results,ddu_lane)
 CHECKS_TOP_RESULTS = $(call layout_results,tours_ddu)
 CHECKS_LANE_DATABASE = $(CHECKS_LANE_RESULTS)/$(CHECKS_LANE_STAGE).odb
