@@ -176,12 +176,26 @@ check-floorplan-selftest: $(LANE_PLACED) flow/scripts/check_floorplan.tcl flow/s
 	@$(call check_bad_floorplan,detector_pin_east,pins: det_valid .*not on the west edge)
 	@$(call check_bad_floorplan,lockup_bypassed,scan: chain .* without a lockup latch)
 
-# Utilization over all levels, from the placed lane and the placed top. UTILIZATION_TARGET may be set
-# in the environment to see the check fail.
-.PHONY: check-utilization
-check-utilization: $(LANE_PLACED) $(TOP_PLACED) flow/scripts/utilization_all.tcl
-	$(call layout_make,tours_ddu) run RUN_SCRIPT=$(CURDIR)/flow/scripts/utilization_all.tcl \
-	    RUN_LOG_NAME_STEM=3_3_place_utilization LANE_DATABASE=$(LANE_PLACED) TOP_DATABASE=$(TOP_PLACED)
+# Utilization over all levels and the channels between lanes, from the final lane and top. The
+# selftest asks for a target of 60% and for channels of 30 um at most, and passes only if each fails.
+.PHONY: check-utilization check-utilization-selftest
+utilization_run = $(call layout_make,tours_ddu) run RUN_SCRIPT=$(CURDIR)/flow/scripts/utilization_all.tcl \
+    RUN_LOG_NAME_STEM=6_final_utilization$(1) LANE_DATABASE=$(LANE_RESULTS)/6_final.odb \
+    TOP_DATABASE=$(TOP_RESULTS)/6_final.odb
+check-utilization: flow/scripts/utilization_all.tcl
+	$(call utilization_run,)
+
+check-utilization-selftest: flow/scripts/utilization_all.tcl
+	@status=0; $(call utilization_run,_selftest_target) UTILIZATION_TARGET=60 > $(FLOW_BUILD)/utilization_target.log 2>&1 \
+	    || status=$$?; grep 'utilization: FAIL' $(FLOW_BUILD)/utilization_target.log; \
+	if [ $$status -ne 0 ] && grep -q 'utilization: FAIL .*target 60' $(FLOW_BUILD)/utilization_target.log; then \
+	    echo "utilization selftest: a target of 60% fails as it must"; \
+	else echo "FAIL utilization selftest: a target of 60% was not caught"; exit 1; fi
+	@status=0; $(call utilization_run,_selftest_channel) CHANNEL_LIMIT=30 > $(FLOW_BUILD)/utilization_channel.log 2>&1 \
+	    || status=$$?; grep 'utilization: FAIL' $(FLOW_BUILD)/utilization_channel.log; \
+	if [ $$status -ne 0 ] && grep -q 'utilization: FAIL channel between' $(FLOW_BUILD)/utilization_channel.log; then \
+	    echo "utilization selftest: channels over 30 um fail as they must"; \
+	else echo "FAIL utilization selftest: a channel limit of 30 um was not caught"; exit 1; fi
 
 # Placement pictures for the documents, about 900 pixels across with the margin that the viewer adds
 draw_placed = $(call layout_make,$(1)) run OPENROAD_EXE=$(VIEWER_EXE) RUN_SCRIPT=$(CURDIR)/flow/scripts/draw.tcl \

@@ -63,6 +63,8 @@ puts [format "utilization: %s has %d cells of %.0f um2 and %d lanes" [$block get
     [llength $lanes]]
 
 # Measure the channels between vertically neighbouring lanes and the margins to the core
+set channel_limit [expr {[info exists ::env(CHANNEL_LIMIT)] ? $::env(CHANNEL_LIMIT) : 40.0}]
+set channel_failed 0
 set core [$block getCoreArea]
 set lanes [lsort -command {apply {{a b} {expr {[[$b getBBox] yMin] - [[$a getBBox] yMin]}}}} $lanes]
 set previous ""
@@ -72,8 +74,15 @@ foreach inst $lanes {
         puts [format "utilization: margin north of %s %.2f um, west %.2f um" [$inst getName] \
             [expr {([$core yMax] - [$box yMax]) / double($dbu)}] [expr {([$box xMin] - [$core xMin]) / double($dbu)}]]
     } else {
-        puts [format "utilization: channel between %s and %s %.2f um" [$previous getName] [$inst getName] \
-            [expr {([[$previous getBBox] yMin] - [$box yMax]) / double($dbu)}]]
+        set channel [expr {([[$previous getBBox] yMin] - [$box yMax]) / double($dbu)}]
+        if {$channel > $channel_limit + 1e-6} {
+            puts [format "utilization: FAIL channel between %s and %s %.2f um, over %.2f um" [$previous getName] \
+                [$inst getName] $channel $channel_limit]
+            set channel_failed 1
+        } else {
+            puts [format "utilization: channel between %s and %s %.2f um, limit %.2f um" [$previous getName] \
+                [$inst getName] $channel $channel_limit]
+        }
     }
     set previous $inst
 }
@@ -87,6 +96,10 @@ set total [expr {[llength $lanes] * $lane_area + $top_cell_area}]
 set utilization [expr {100.0 * $total / $core_area}]
 set figure [format "%.2f%% ((%d x %.0f + %.0f) um2 over a core of %.0f um2), target %.1f%% +- %.1f" \
     $utilization [llength $lanes] $lane_area $top_cell_area $core_area $target $tolerance]
+if {$channel_failed} {
+    puts "utilization: FAIL a channel between lanes is wider than $channel_limit um"
+    exit 1
+}
 if {abs($utilization - $target) > $tolerance} {
     puts "utilization: FAIL $figure"
     exit 1
