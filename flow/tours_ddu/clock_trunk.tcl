@@ -30,9 +30,9 @@ proc place_fixed {inst x y} {
     $inst setPlacementStatus FIRM
 }
 
-# Add a buffer from a net to a new net of its own name, placed at (x, y)
+# Add a buffer NAME_buffer from a net to a new net NAME, placed at (x, y)
 proc add_buffer {name master input x y} {
-    set inst [odb::dbInst_create $::block $master $name]
+    set inst [odb::dbInst_create $::block $master ${name}_buffer]
     set output [odb::dbNet_create $::block $name]
     $output setSigType CLOCK
     [$inst findITerm A] connect $input
@@ -102,9 +102,9 @@ foreach iterm $top_sinks {
 puts "trunk: [llength $top_sinks] top sinks moved to [$top_clock getName]"
 foreach name {clock_trunk_root clock_trunk_repeater clock_trunk_north clock_trunk_south clock_trunk_east \
         clock_trunk_lanes01 clock_trunk_lanes23 clock_top_root} {
-    set inst [$block findInst $name]
+    set inst [$block findInst ${name}_buffer]
     set location [$inst getLocation]
-    puts [format "trunk: %-22s at (%.2f, %.2f)" $name [expr {[lindex $location 0] / double($dbu)}] \
+    puts [format "trunk: %-29s at (%.2f, %.2f)" ${name}_buffer [expr {[lindex $location 0] / double($dbu)}] \
         [expr {[lindex $location 1] / double($dbu)}]]
 }
 

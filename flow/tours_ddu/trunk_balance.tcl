@@ -35,9 +35,9 @@ puts [format "balance: %d top registers at a mean of %.3f ns" [llength $top_arri
 # Put one more buffer ahead of a trunk cell, beside it
 proc delay_ahead {name master index} {
     set block [ord::get_db_block]
-    set target [$block findInst $name]
+    set target [$block findInst ${name}_buffer]
     set target_input [$target findITerm A]
-    set inst [odb::dbInst_create $block $master ${name}_delay_$index]
+    set inst [odb::dbInst_create $block $master ${name}_delay_${index}_buffer]
     set output [odb::dbNet_create $block ${name}_delay_$index]
     $output setSigType CLOCK
     set input [$target_input getNet]
@@ -55,7 +55,7 @@ proc delay_ahead {name master index} {
 set chain_master [[ord::get_db] findMaster sg13g2_buf_4]
 if {$gap >= 0} {
     set targets {clock_top_root}
-    set probe clock_top_root/A
+    set probe clock_top_root_buffer/A
     set side "the top's tree"
 } else {
     set targets {clock_trunk_lanes01 clock_trunk_lanes23}
