@@ -108,9 +108,12 @@ cts-top: $(TOP_CTS)
 route-top: $(TOP_ROUTED)
 final-top: $(TOP_FINAL)
 
-$(TOP_CTS): $(TOP_PLACED) $(TOP_CTS_SCRIPTS) tools/tools.mk $(LANE_FINAL)
+$(TOP_CTS): $(TOP_PLACED) $(TOP_CTS_SCRIPTS) flow/scripts/mode_hold.tcl constraints/tours_ddu.shift.sdc tools/tools.mk \
+    $(LANE_FINAL)
 	rm -f $(TOP_RESULTS)/3_4_* $(TOP_RESULTS)/3_5_* $(TOP_RESULTS)/3_place.* $(TOP_RESULTS)/[456]_*
 	$(call layout_make,tours_ddu) $(call top_given) $@
+	$(call layout_make,tours_ddu) run RUN_SCRIPT=$(CURDIR)/flow/scripts/mode_hold.tcl RUN_LOG_NAME_STEM=4_cts_shift_hold \
+	    HOLD_STAGE=4_cts HOLD_MODE_SDC=$(CURDIR)/constraints/tours_ddu.shift.sdc
 	$(call layout_make,tours_ddu) run RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_report.tcl \
 	    RUN_LOG_NAME_STEM=4_cts_clock CLOCK_STAGE=4_cts
 
@@ -197,16 +200,17 @@ check-utilization-selftest: flow/scripts/utilization_all.tcl
 	    echo "utilization selftest: channels over 30 um fail as they must"; \
 	else echo "FAIL utilization selftest: a channel limit of 30 um was not caught"; exit 1; fi
 
-# Placement pictures for the documents, about 900 pixels across with the margin that the viewer adds
-draw_placed = $(call layout_make,$(1)) run OPENROAD_EXE=$(VIEWER_EXE) RUN_SCRIPT=$(CURDIR)/flow/scripts/draw.tcl \
-    RUN_LOG_NAME_STEM=3_3_place_document_picture DRAW_DEF=$(call layout_results,$(1))/3_3_place_gp.def \
-    DRAW_IMAGE=$(CURDIR)/doc/images/$(1)_placed.png DRAW_WIDTH=820 QT_QPA_PLATFORM=offscreen
+# Pictures of the routed levels for the documents, about 900 pixels across with the margin that the
+# viewer adds
+draw_final = $(call layout_make,$(1)) run OPENROAD_EXE=$(VIEWER_EXE) RUN_SCRIPT=$(CURDIR)/flow/scripts/draw.tcl \
+    RUN_LOG_NAME_STEM=6_final_document_picture DRAW_DEF=$(call layout_results,$(1))/6_final.def \
+    DRAW_IMAGE=$(CURDIR)/doc/images/$(1)_routed.png DRAW_WIDTH=820 QT_QPA_PLATFORM=offscreen
 
 .PHONY: doc-images
-doc-images: $(LANE_PLACED) $(TOP_PLACED) flow/scripts/draw.tcl
+doc-images: $(LANE_FINAL) $(TOP_FINAL) flow/scripts/draw.tcl
 	mkdir -p doc/images
-	$(call draw_placed,ddu_lane)
-	$(call draw_placed,tours_ddu)
+	$(call draw_final,ddu_lane)
+	$(call draw_final,tours_ddu)
 
 # Netlist of the placed top, whose lanes are instances of the lane's own netlist
 TOP_PLACED_NETLIST := $(FLOW_BUILD)/tours_ddu/netlist/tours_ddu.v

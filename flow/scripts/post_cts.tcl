@@ -1,5 +1,15 @@
 # Timing repair behind the clock tree
 
+# Build the upper levels of a staged tree, each on the trees below it
+if {[info exists ::env(CLOCK_TREE_LEVELS)]} {
+    foreach names $::env(CLOCK_TREE_LEVELS) {
+        puts "post-cts: trees on [llength $names] clock nets above the last level"
+        clock_tree_synthesis {*}$::env(CLOCK_TREE_ARGS) -clk_nets $names
+    }
+    estimate_parasitics -placement
+    detailed_placement
+}
+
 # Put the regional gate first behind the clock pin
 # The tree builder hangs the gate on a leaf of the ungated branch. Its clock pin is joined to the
 # root net of the tree instead (the port's net, or REGIONAL_CLOCK_NET), as the clock plan has it, and the

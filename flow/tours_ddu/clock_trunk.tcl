@@ -117,7 +117,9 @@ source $::env(CLOCK_TRUNK_ROUTING_TCL)
 # Build trees on every other clock net: the top's own, those behind its gates, and the APB and host-link
 # clocks, from the deepest gates up. A tree then knows the insertion behind the gates that it drives and
 # is balanced against it, which it is not when all nets are built at once. The trunk's nets are left
-# out, so the tree builder keeps them as they are.
+# out, so the tree builder keeps them as they are. The flow's own call builds the deepest level; the
+# clock-tree hook builds the levels above it, because the flow's step between this hook and its call
+# takes apart trees that stand by then.
 proc clock_nets_below {net depth} {
     set nets [list [list $depth $net]]
     foreach iterm [$net getITerms] {
@@ -140,14 +142,10 @@ foreach entry $tree_nets {
     lassign $entry depth net
     dict lappend levels $depth [$net getName]
 }
-set tree_args $::env(CTS_ARGS)
-foreach depth [lsort -integer -decreasing [dict keys $levels]] {
-    set names [lsort -unique [dict get $levels $depth]]
-    if {$depth == 0} {
-        set ::env(CTS_ARGS) "$tree_args -clk_nets {$names}"
-        puts "trunk: the tree builder gets the [llength $names] root nets below the trunk and the other roots"
-        break
-    }
-    puts "trunk: trees on the [llength $names] clock nets behind [expr {$depth == 1 ? "one gate" : "$depth gates"}]"
-    clock_tree_synthesis {*}$tree_args -clk_nets $names
+set depths [lsort -integer -decreasing [dict keys $levels]]
+set ::env(CLOCK_TREE_ARGS) $::env(CTS_ARGS)
+set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {[lsort -unique [dict get $levels [lindex $depths 0]]]}"
+set ::env(CLOCK_TREE_LEVELS) [lmap depth [lrange $depths 1 end] { lsort -unique [dict get $levels $depth] }]
+foreach depth $depths {
+    puts "trunk: [llength [lsort -unique [dict get $levels $depth]]] clock nets behind $depth gates"
 }
