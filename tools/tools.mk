@@ -12,4 +12,5 @@ run_synthesis = $(SYNTH_EXE) tools/synth.tcl $(1) $(2) > $(2)/synth.log 2>&1; st
 # takes a skew bound (CTS_MAX_SKEW of the level's config), and its repair_clock_tree evens out the
 # tree once the regional gate has been moved ahead of it.
 PNR_FLOW_VARS = OPENROAD_EXE=$(PNR_EXE) CTS_TOOL_ARGS='-max_skew $$(CTS_MAX_SKEW)' \
-    CLOCK_BALANCE_TCL=$(CURDIR)/tools/clock_balance.tcl CLOCK_TRUNK_ROUTING_TCL=$(CURDIR)/tools/trunk_routing.tcl
+    CLOCK_BALANCE_TCL=$(CURDIR)/tools/clock_balance.tcl CLOCK_TRUNK_ROUTING_TCL=$(CURDIR)/tools/trunk_routing.tcl \
+    ROUTED_HOLD_TCL=$(CURDIR)/tools/routed_hold.tcl
