@@ -75,7 +75,7 @@ route-lane: $(LANE_ROUTED)
 final-lane: $(LANE_FINAL)
 
 $(LANE_CTS): $(LANE_PLACED) flow/scripts/post_cts.tcl flow/scripts/clock_arrival.tcl flow/scripts/clock_report.tcl \
-    tools/clock_balance.tcl tools/tools.mk
+    tools/clock_balance.tcl tools/tools.mk flow/ddu_lane/config.mk
 	rm -f $(LANE_RESULTS)/3_4_* $(LANE_RESULTS)/3_5_* $(LANE_RESULTS)/3_place.* $(LANE_RESULTS)/[456]_*
 	$(call layout_make,ddu_lane) $(call lane_given) $@
 	$(call layout_make,ddu_lane) run RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_report.tcl \
@@ -109,17 +109,24 @@ route-top: $(TOP_ROUTED)
 final-top: $(TOP_FINAL)
 
 $(TOP_CTS): $(TOP_PLACED) $(TOP_CTS_SCRIPTS) flow/scripts/mode_hold.tcl constraints/tours_ddu.shift.sdc tools/tools.mk \
-    $(LANE_FINAL)
+    flow/tours_ddu/config.mk $(LANE_FINAL)
 	rm -f $(TOP_RESULTS)/3_4_* $(TOP_RESULTS)/3_5_* $(TOP_RESULTS)/3_place.* $(TOP_RESULTS)/[456]_*
 	$(call layout_make,tours_ddu) $(call top_given) $@
 	$(call layout_make,tours_ddu) run RUN_SCRIPT=$(CURDIR)/flow/scripts/mode_hold.tcl RUN_LOG_NAME_STEM=4_cts_shift_hold \
-	    HOLD_STAGE=4_cts HOLD_MODE_SDC=$(CURDIR)/constraints/tours_ddu.shift.sdc
+	    HOLD_STAGE=4_cts HOLD_MODE_SDC=$(CURDIR)/constraints/tours_ddu.shift.sdc \
+	    CORNERS='$$(SHIFT_HOLD_CORNERS)' HOLD_SLACK_MARGIN='$$(SHIFT_HOLD_MARGIN)' 
 	$(call layout_make,tours_ddu) run RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_report.tcl \
 	    RUN_LOG_NAME_STEM=4_cts_clock CLOCK_STAGE=4_cts
 
-$(TOP_ROUTED): $(TOP_CTS) flow/tours_ddu/pre_global_route.tcl
+$(TOP_ROUTED): $(TOP_CTS) flow/tours_ddu/pre_global_route.tcl flow/scripts/mode_hold_routed.tcl tools/routed_hold.tcl \
+    constraints/tours_ddu.func.sdc
 	rm -f $(TOP_RESULTS)/[56]_*
-	$(call layout_make,tours_ddu) $(call top_given,4_cts.odb 4_cts.sdc) $@ $(TOP_RESULTS)/5_route.sdc
+	$(call layout_make,tours_ddu) $(call top_given,4_cts.odb 4_cts.sdc) $(TOP_RESULTS)/5_2_route.odb
+	$(call layout_make,tours_ddu) run RUN_SCRIPT=$(CURDIR)/flow/scripts/mode_hold_routed.tcl \
+	    RUN_LOG_NAME_STEM=5_2_route_mode_repair HOLD_STAGE=5_2_route REPAIR_CORNERS='$$(SHIFT_HOLD_CORNERS)' \
+	    REPAIR_MODES='func $(CURDIR)/constraints/tours_ddu.func.sdc shift $(CURDIR)/constraints/tours_ddu.shift.sdc'
+	$(call layout_make,tours_ddu) $(call top_given,4_cts.odb 4_cts.sdc 5_1_grt.odb 5_1_grt.sdc 5_2_route.odb) \
+	    $@ $(TOP_RESULTS)/5_route.sdc
 
 $(TOP_FINAL): $(TOP_ROUTED) flow/scripts/final_slack.tcl
 	rm -f $(TOP_RESULTS)/6_*

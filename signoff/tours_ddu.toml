@@ -81,3 +81,51 @@ sources.VSS = [
 # Layout rule decks: the extra rules are left out at this size, as at a release
 [decks]
 extra_rules = false
+
+# Clock-domain crossings of the functional mode
+[[crossing]]
+scheme = "other"
+from = ["u_apb_rst_sync.stage2", "u_outfifo.out_data"]
+to = ["scan_out"]
+reason = "a scan output shows the last flop of its chain, and is read only in the shift mode, where every flop runs on scan_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_rst_n", "core_rst_n", "out_rst_n"]
+reason = "each asynchronous reset port enters its own domain only through that domain's two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.cfg_req", "u_apb.cmd_req", "u_apb.rd_req", "u_core_if.cfg_ack", "u_core_if.cmd_ack", "u_core_if.rd_ack"]
+reason = "request and acknowledge levels of the configuration, command and read handshakes between the APB and core domains"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_merge.write_gray", "u_outfifo.read_gray"]
+reason = "Gray-coded write and read pointers of the output FIFO between the core and host-link domains"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane*.sts_idle", "u_sched.work_pending"]
+reason = "status levels read over APB: each lane's idle flag and the outstanding write-back work"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_rst_sync.stage2", "u_core_rst_sync.stage2", "u_out_rst_sync.stage2"]
+reason = "a domain's synchronized reset tells the other domains that it is out of reset, through their own two-stage synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.cfg_held", "u_apb.cmd_held", "u_apb.rd_addr"]
+reason = "configuration, command and read address words that the APB side holds while its request passes the synchronizer; the core side captures them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_if.rd_data"]
+reason = "read data that the core side holds while its acknowledge passes the synchronizer; the APB side captures it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_merge.g_entry[*].word"]
+to = ["u_outfifo.out_data"]
+reason = "output FIFO words, read by the host-link side only after the write pointer has passed its synchronizer"

@@ -18,6 +18,7 @@ export SDC_FILE = $(FLOW_ROOT)/constraints/tours_ddu.func.sdc
 export ADDITIONAL_LEFS = $(LANE_ABSTRACT)/ddu_lane.lef
 export ADDITIONAL_SLOW_LIBS = $(LANE_ABSTRACT)/ddu_lane_slow.lib
 export ADDITIONAL_FAST_LIBS = $(LANE_ABSTRACT)/ddu_lane_fast.lib
+export ADDITIONAL_TYP_LIBS = $(LANE_ABSTRACT)/ddu_lane_typ.lib
 export ADDITIONAL_GDS = $(FLOW_ROOT)/build/flow/ddu_lane/results/ihp-sg13g2/ddu_lane/base/6_final.gds
 
 # Corners
@@ -79,6 +80,14 @@ export LANE_CLOCK_REPORT ?= $(FLOW_ROOT)/build/flow/ddu_lane/reports/ihp-sg13g2/
 export POST_CTS_TCL = $(COMMON_HOOKS)/post_cts.tcl
 export CONSTRAINTS_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.1
+# The shift mode's hold is repaired after the tree at all three corners. On the routed layout both
+# modes are then repaired together at every corner, so that a shift-mode hold buffer cannot take the
+# functional setup, with 0.2 ns of setup in hand for sign-off's extraction at maximum RC. A margin of
+# 0.25 ns after the tree instead took 5,366 buffers, most of them on scan paths.
+export SHIFT_HOLD_CORNERS = slow typ fast
+export SHIFT_HOLD_MARGIN = 0.1
+export ROUTED_HOLD_MARGIN = 0.03
+export ROUTED_SETUP_MARGIN = 0.2
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
