@@ -745,7 +745,9 @@ initialization request to a closed lane opens the gate the same way and is
 never lost. The gate closes one cycle after ``wb_valid`` of the last
 write-back clears. ``cand_valid`` and ``wb_valid`` are one-cycle pulses and are
 low before the gate closes. ``sts_idle`` is a registered copy of the inverted
-gate enable.
+gate enable. The gate is held open while the lane is in reset, so every gated
+register also sees clock edges during reset, and it closes in the second cycle
+after reset when no work is left.
 
 The solver's gate is the first cell of the solver's branch, with its test
 enable on ``scan_en``. It is open while any queue or result register holds an

@@ -41,10 +41,11 @@ module ddu_lane_ctrl (
   wire open_next = lane_busy | writes_queued | init_active | flush_pending | formation
                  | idle_running | dirty_disabled;
 
+  // Hold the gate open in reset, so that every gated register also takes its reset on a clock edge
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      gate_enable <= 1'b0;
-      sts_idle <= 1'b1;
+      gate_enable <= 1'b1;
+      sts_idle <= 1'b0;
       sts_init_busy <= 1'b0;
     end else begin
       gate_enable <= open_next;
