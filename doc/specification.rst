@@ -992,7 +992,9 @@ first cell of its branch. A gate's clock arrives early, but its enable register
 is a leaf of the tree like any other, balanced with the registers behind the
 gate, because an early-clocked register would put about 2 ns of skew into the
 partition. The enable register drives the gate's enable pin with no logic
-between, and all logic that feeds it is an ordinary register-to-register path.
+between but an inverter in the lane, whose enable resets to 1 and which the kit
+builds from a flop with a reset and an inverter. All logic that feeds an enable
+register is an ordinary register-to-register path.
 
 .. list-table:: Insertion budget at the slow corner
    :header-rows: 1

@@ -59,3 +59,14 @@ reason = "the scan flops are swapped in after the floorplan and stitched after g
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "a lockup latch holds the last bit of one clock branch for half a cycle where a scan chain passes to another branch"
+
+# Outline, frozen with the RTL
+[[goal]]
+figure = "die_width_um"
+min = 2126.395
+max = 2126.405
+
+[[goal]]
+figure = "die_height_um"
+min = 608.575
+max = 608.585

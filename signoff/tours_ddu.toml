@@ -129,3 +129,14 @@ scheme = "qualified"
 from = ["u_merge.g_entry[*].word"]
 to = ["u_outfifo.out_data"]
 reason = "output FIFO words, read by the host-link side only after the write pointer has passed its synchronizer"
+
+# Outline, frozen with the RTL
+[[goal]]
+figure = "die_width_um"
+min = 2666.395
+max = 2666.405
+
+[[goal]]
+figure = "die_height_um"
+min = 2664.895
+max = 2664.905

@@ -95,10 +95,25 @@ note "cells from the clock pin to a sink: [tcl::mathfunc::min {*}$depths] to [tc
 # Arrival of the regional gate's clock and of its enable register
 set gate [$block findInst $regional_gate]
 set enable_register ""
-foreach candidate [[[$gate findITerm GATE] getNet] getITerms] {
-    if {[$candidate isOutputSignal]} { set enable_register [[$candidate getInst] getName] }
+set enable_net [[$gate findITerm GATE] getNet]
+set enable_cells {}
+for {set step 0} {$step < 8 && $enable_register eq ""} {incr step} {
+    set driver ""
+    foreach candidate [$enable_net getITerms] {
+        if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+    }
+    if {$driver eq ""} { error "clock: no driver of the enable of $regional_gate" }
+    if {[$driver findITerm CLK] ne "NULL"} {
+        set enable_register [$driver getName]
+    } elseif {[$driver findITerm A] ne "NULL"} {
+        lappend enable_cells [[$driver getMaster] getName]
+        set enable_net [[$driver findITerm A] getNet]
+    } else {
+        error "clock: the enable of $regional_gate comes from logic, [$driver getName]"
+    }
 }
-note "regional gate $regional_gate, enable driven by $enable_register"
+if {$enable_register eq ""} { error "clock: no register found behind the enable of $regional_gate" }
+note "regional gate $regional_gate, enable driven by $enable_register[expr {[llength $enable_cells] ? " through $enable_cells" : ""}]"
 set clock_net [[$gate findITerm CLK] getNet]
 set ports [lmap bterm [$clock_net getBTerms] { $bterm getName }]
 set drivers [lmap iterm [$clock_net getITerms] {
