@@ -19,7 +19,7 @@ help:
 	@echo "make ci              the checks that run on every landing"
 	@echo "make model-test      the reference model's own tests"
 	@echo "make cases           regenerate tests/cases from the model"
-	@echo "make function-lane   sign-off lock, design, testbench and mutant checks of the lane"
+	@echo "make function-lane   sign-off lock, design, testbench, coverage and mutant checks of the lane"
 	@echo "make function-top    the same for the top"
 	@echo "make place-lane      synthesis, floorplan and global placement of the lane"
 	@echo "make place-top       the same for the top, with the lane's abstract"
@@ -27,6 +27,11 @@ help:
 	@echo "make early-top       constraints on the top's synthesized netlist"
 	@echo "make equiv-lane      equivalence of the placed lane with its RTL"
 	@echo "make check-floorplan-lane  floorplan and scan targets of the placed lane"
+	@echo "make final-lane      the lane through clock tree, routing and fill to GDS"
+	@echo "make final-top       the top through its clock trunk, trees, routing and fill to GDS"
+	@echo "make views           the hand-off views of both levels in build/views"
+	@echo "make signoff         both levels to GDS and views, the sign-off command on each, and own checks"
+	@echo "make doc-images      the routed pictures in doc/images"
 
 # Reference model
 model-test:
@@ -38,10 +43,10 @@ cases:
 
 # Function checks of each level, each in a folder of its own
 function-lane:
-	$(SIGNOFF) run signoff/ddu_lane.toml -j $(JOBS) --only lock,design,bench,mutants --out $(CI_OUT)/function/ddu_lane
+	$(SIGNOFF) run signoff/ddu_lane.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function/ddu_lane
 
 function-top:
-	$(SIGNOFF) run signoff/tours_ddu.toml -j $(JOBS) --only lock,design,bench,mutants --out $(CI_OUT)/function/tours_ddu
+	$(SIGNOFF) run signoff/tours_ddu.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function/tours_ddu
 
 # Constraints before routing
 early-lane: $(LANE_PLACED)
