@@ -95,8 +95,12 @@ set_false_path -hold -from [get_clocks out_clk] -to [get_clocks core_clk]
 # Scan inputs into the APB and host-link domains
 # In this mode a scan input reaches those domains only at the scan data pin of a chain's first flop, which
 # scan_en = 0 deselects. Its input delay counts from the core registers' mean clock, so the bound of the
-# crossings above would leave it under half a period: bound it to two core periods instead.
-set_max_delay 15.0 -ignore_clock_latency -from [get_ports scan_in*] -to [get_clocks {apb_clk out_clk}]
+# crossings above would leave it under half a period: bound it to two core periods instead. The chains
+# are stitched in the layout, so the synthesized netlist has no such path.
+set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ sg13g2_sdf*"]
+if {[llength $scan_flops]} {
+    set_max_delay 15.0 -ignore_clock_latency -from [get_ports scan_in*] -to [get_clocks {apb_clk out_clk}]
+}
 
 # Gate enables
 set gate_cells [get_cells -quiet -hierarchical -filter "ref_name =~ sg13g2_*lgcp_1"]

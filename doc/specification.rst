@@ -987,6 +987,18 @@ two lane clock pins. A third branch runs east along the centre channel to the
 solver's gate and the top's own tree. If the router cannot cross the lanes, the
 trunk runs up the channel between the lanes and the east column instead.
 
+As built, the root buffer stands in the south margin beside the port, a
+repeater in the channel between lanes 2 and 3, the three branch buffers in the
+centre channel, one buffer between the two clock pins of each lane pair, and
+the top's root buffer at the west side of the column. The trunk's long nets are
+held to TopMetal1 and TopMetal2. The tree builder builds the trees below the
+top's root buffer, from the deepest gates up, so that each tree is balanced
+against the insertion behind the gates that it drives. After the tree, buffers
+are added ahead of the earlier side, the lane pairs or the top's root buffer,
+until the top's registers and the lanes' registers have the same mean arrival
+at the slow corner. The lanes' own mean insertion for that comes from the
+lane's final clock report.
+
 There are five regional gates, one per lane and one for the solver, each the
 first cell of its branch. A gate's clock arrives early, but its enable register
 is a leaf of the tree like any other, balanced with the registers behind the
