@@ -10,7 +10,7 @@ VIEWER_EXE ?= openroad
 
 # The layout flow of one level, writing under build/flow/LEVEL
 layout_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
-    WORK_HOME=$(FLOW_BUILD)/$(1) $(PNR_FLOW_VARS)
+    WORK_HOME=$(FLOW_BUILD)/$(1) LANE_BUILD=$(FLOW_BUILD)/ddu_lane $(PNR_FLOW_VARS)
 layout_results = $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
 
 LANE_NETLIST := $(FLOW_BUILD)/ddu_lane/synth/ddu_lane.v

@@ -7,7 +7,8 @@ export PLATFORM = ihp-sg13g2
 FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 TOP_FLOW := $(FLOW_ROOT)/flow/tours_ddu
 COMMON_HOOKS := $(FLOW_ROOT)/flow/scripts
-LANE_ABSTRACT ?= $(FLOW_ROOT)/build/flow/ddu_lane/abstract
+LANE_BUILD ?= $(FLOW_ROOT)/build/flow/ddu_lane
+LANE_ABSTRACT := $(LANE_BUILD)/abstract
 
 # Netlist and constraints
 export VERILOG_FILES = $(sort $(wildcard $(FLOW_ROOT)/rtl/*.v))
@@ -19,7 +20,7 @@ export ADDITIONAL_LEFS = $(LANE_ABSTRACT)/ddu_lane.lef
 export ADDITIONAL_SLOW_LIBS = $(LANE_ABSTRACT)/ddu_lane_slow.lib
 export ADDITIONAL_FAST_LIBS = $(LANE_ABSTRACT)/ddu_lane_fast.lib
 export ADDITIONAL_TYP_LIBS = $(LANE_ABSTRACT)/ddu_lane_typ.lib
-export ADDITIONAL_GDS = $(FLOW_ROOT)/build/flow/ddu_lane/results/ihp-sg13g2/ddu_lane/base/6_final.gds
+export ADDITIONAL_GDS = $(LANE_BUILD)/results/ihp-sg13g2/ddu_lane/base/6_final.gds
 
 # Corners
 export CORNERS = slow fast
@@ -76,7 +77,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export REGIONAL_CLOCK_GATE = u_solver_gate.u_cell
 export REGIONAL_CLOCK_NET = clock_top_root
 export CLOCK_TRUNK_BALANCE_TCL = $(TOP_FLOW)/trunk_balance.tcl
-export LANE_CLOCK_REPORT ?= $(FLOW_ROOT)/build/flow/ddu_lane/reports/ihp-sg13g2/ddu_lane/base/6_final_clock.txt
+export LANE_CLOCK_REPORT = $(LANE_BUILD)/reports/ihp-sg13g2/ddu_lane/base/6_final_clock.txt
 export POST_CTS_TCL = $(COMMON_HOOKS)/post_cts.tcl
 export CONSTRAINTS_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.1
