@@ -93,20 +93,17 @@ set_max_delay 7.5 -ignore_clock_latency -from [get_clocks out_clk] -to [get_cloc
 set_false_path -hold -from [get_clocks out_clk] -to [get_clocks core_clk]
 
 # Scan inputs into the APB and host-link domains
-# In this mode a scan input reaches those domains only at the scan data pin of a chain's first flop, which
-# scan_en = 0 deselects. Its input delay counts from the core registers' mean clock, so the bound of the
-# crossings above would leave it under half a period: bound it to two core periods instead. The chains
-# are stitched by location in the layout, so the bound is set only where a chain starts in those domains.
+# The chains are stitched by location in the layout, so find the registers where they start.
 proc scan_first_registers {} {
     set found {}
-    set pending [get_nets -of_objects [get_ports scan_in*]]
+    set pending [get_nets -quiet scan_in*]
     for {set step 0} {$step < 16 && [llength $pending]} {incr step} {
         set next {}
         foreach pin [get_pins -quiet -of_objects $pending -filter "direction == input"] {
             set cell [get_cells -of_objects $pin]
             if {[string match sg13g2_sdf* [get_property $cell ref_name]]} {
                 lappend found [get_full_name $cell]
-            } elseif {[string match sg13g2_buf_* [get_property $cell ref_name]]} {
+            } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} [get_property $cell ref_name]]} {
                 lappend next [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
             }
         }
@@ -117,6 +114,9 @@ proc scan_first_registers {} {
 set link_registers [lmap cell [all_registers -clock [get_clocks {apb_clk out_clk}]] {get_full_name $cell}]
 set scan_link_starts [lmap name [scan_first_registers] {expr {$name in $link_registers ? $name : [continue]}}]
 if {[llength $scan_link_starts]} {
+    # In this mode a scan input reaches those domains only at the scan data pin of a chain's first flop,
+    # which scan_en = 0 deselects. Its input delay counts from the core registers' mean clock, so the
+    # bound of the crossings above would leave it under half a period: bound it to two core periods.
     set_max_delay 15.0 -ignore_clock_latency -from [get_ports scan_in*] -to [get_clocks {apb_clk out_clk}]
 }
 
