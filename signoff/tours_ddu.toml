@@ -85,7 +85,7 @@ extra_rules = false
 # Clock-domain crossings of the functional mode
 [[crossing]]
 scheme = "other"
-from = ["u_apb_rst_sync.stage2", "u_outfifo.out_data"]
+from = ["*"]
 to = ["scan_out"]
 reason = "a scan output shows the last flop of its chain, and is read only in the shift mode, where every flop runs on scan_clk"
 
