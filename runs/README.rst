@@ -1,7 +1,9 @@
 Runs
 ====
 
-Each row is one run of the flow or of synthesis. A run that decided something has a record
+Each row is one run of the flow, of synthesis or of the sign-off command. ``signoff.csv`` holds the
+main figures of the signed-off runs; the sign-off command writes it (``signoff run --record``) and
+compares later runs with it. A run that decided something has a record
 of its own in this folder. Figures are at the slow corner (1.08 V, 125 C) unless a column
 says otherwise. WNS and TNS are core_clk setup slack in ns.
 
@@ -118,3 +120,53 @@ says otherwise. WNS and TNS are core_clk setup slack in ns.
      - 0 router violations
      - 25,850
      - 395,686
+   * - 2026-12-25-top-route (first)
+     - tours_ddu
+     - GDS, gated trees built in one call
+     - 0.000 (slack 0.423)
+     - 0.000
+     - 0.077
+     - 61 gcell edges over the adjusted capacity, free tracks
+     - 0 router violations
+     - 36,100
+     - n/a
+   * - 2026-12-25-top-route (first sign-off)
+     - tours_ddu
+     - sign-off without the decks
+     - -0.460 (shift hold)
+     - n/a
+     - -0.460 shift, slow
+     - as above
+     - 0 router violations
+     - 36,100
+     - n/a
+   * - 2026-12-25-top-route (signed off)
+     - tours_ddu
+     - GDS, staged trees, two-mode routed repair
+     - 0.000 (slack 0.549)
+     - 0.000
+     - 0.098
+     - 64 gcell edges over the adjusted capacity, free tracks
+     - 0 router violations
+     - 35,820
+     - 669,287
+   * - 2026-12-25-signoff
+     - ddu_lane
+     - full sign-off, SIGNOFF PASS
+     - 0.000 (slack 0.239)
+     - 0.000
+     - 0.077
+     - as at global route
+     - 0 DRC markers
+     - 25,791
+     - 394,999
+   * - 2026-12-25-signoff
+     - tours_ddu
+     - full sign-off, SIGNOFF PASS
+     - 0.000 (slack 0.393)
+     - 0.000
+     - 0.045 (shift)
+     - as at global route
+     - 0 DRC markers
+     - 35,816
+     - 668,768
