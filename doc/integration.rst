@@ -12,32 +12,34 @@ the interface document. This note covers what you need around the block.
 Views
 -----
 
-Each level is built from this repository with ``make``. The flow writes its
-results under ``build/flow/LEVEL``.
+Each level is built from this repository with ``make views``, which writes
+the hand-off views of both levels to ``build/views/LEVEL``. The lane's views
+are the ones that the top is built with.
 
 .. list-table:: Views of each level
    :header-rows: 1
 
    * - View
-     - ``ddu_lane``
-     - ``tours_ddu``
-   * - Netlist
-     - placed netlist (``make netlist-lane``)
-     - synthesized netlist (``make synth-top``)
-   * - Abstract (LEF) and timing views
-     - ``make abstract-lane``, one Liberty view a corner (slow, typical,
-       fast), each written in a session of its own
-     - not yet built
+     - File
+   * - Layout
+     - ``LEVEL.gds`` (the top's holds the lanes and the SRAMs)
+   * - Abstract
+     - ``LEVEL.lef``; the lane's leaves TopMetal1 open between its supply
+       straps, where the top's clock trunk crosses
+   * - Timing views
+     - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``, each
+       written from the routed layout in a session with that corner alone
+   * - Netlist and parasitics
+     - ``LEVEL.v`` and ``LEVEL.spef`` (the flow's extraction)
    * - Constraints
-     - ``constraints/ddu_lane.func.sdc``, ``constraints/ddu_lane.shift.sdc``
-     - ``constraints/tours_ddu.func.sdc``, ``constraints/tours_ddu.shift.sdc``
-   * - GDS, SPEF
-     - not yet built
-     - not yet built
+     - ``LEVEL.func.sdc`` and ``LEVEL.shift.sdc``, written from the final
+       layout with the port budgets resolved; the sources are in
+       ``constraints/``
 
-The routed views (GDS, SPEF and the top's abstract and Liberty views) come
-with the first routed build. Until then the block is placed, not routed, and
-every figure in the README that depends on routing is missing.
+The timing views carry the level's built clock tree, so their arcs include
+its insertion delay. Their SPEF is the flow's single extraction; sign-off
+extracts each corner itself, at maximum RC at the slow corner and minimum RC
+at the fast one.
 
 
 Clocks and resets
