@@ -3,12 +3,15 @@ First full sign-off
 
 Both levels were built from the RTL to GDS at commit 42f6f7a and signed off with the full sign-off
 command, the lane first and then the top, each with ``--record`` so that ``runs/signoff.csv``
-holds their figures::
+holds their figures. The top's mutant check left lane 3's weight-buffer mask bit 2 stuck at 1
+alive, so the weights run got a case that catches it, and both levels were signed off again at
+commit 7aedcd3, on the same layouts. The figures below are from that second pair of runs, which
+gave the same layout, timing and power figures as the first::
 
     signoff run signoff/ddu_lane.toml -j 8 --record --out build/signoff/ddu_lane
     signoff run signoff/tours_ddu.toml -j 10 --record --out build/signoff/tours_ddu
 
-The lane's run took 55 minutes, 51 of them in the kit's DRC deck with its extra rules. The top's
+The lane's run took 53 to 55 minutes, about 50 of them in the kit's DRC deck with its extra rules. The top's
 took 17 minutes; at the top the extra rules are left out, as the sign-off command allows over
 10,000 cells, and the lanes inside it are taken as the black boxes that their own run passed.
 
@@ -51,7 +54,7 @@ static IR drop (% of supply)              0.062           0.164
 power on the workload (mW)                15.8            77.7
 synthesized cells                         21,370          27,715
 placed cells, no fill                     25,791          35,816
-mutants caught, all / control (%)         96.7 / 100      100 / 90
+mutants caught, all / control (%)         96.7 / 100      100 / 95
 coverage, lines / branches (%)            100 / 98.3      99.8 / 98.6
 ========================================  ==============  ==============
 
@@ -90,8 +93,8 @@ Not met or not checked
   the lane's run includes them.
 - The sign-off command's rtl check rests on 20,000 random cycles for 116 of 18,215 compare points in
   the solver's multipliers, as its note says.
-- The top's mutant run leaves two control mutants alive: the initialization sequencer's settle
-  compare inverted, which the configuration handshake already covers, and lane 3's weight-buffer
-  mask bit 2 stuck at 1 in the held word's merge.
+- The top's mutant run leaves one control mutant alive, the initialization sequencer's settle
+  compare inverted, which the configuration handshake already covers; the lane's run leaves its
+  gate's test enable inverted, which only holds the gate open in the functional mode.
 - The antenna diodes at the lanes' edges are not judged by any check here; the sign-off antenna
   check sees only the top's own wires.
