@@ -230,7 +230,8 @@ branch.
    * - ``cfg_enable``
      - in
      - 1
-     - ``CTRL.lane_en[n]`` and not ``needs_init[n]`` (ungated capture)
+     - ``CTRL.lane_en[n]``, and neither ``needs_init[n]`` nor an
+       initialization of lane n taken by the core (ungated capture)
    * - ``cfg_learn``
      - in
      - 1
@@ -258,8 +259,8 @@ branch.
    * - ``sts_idle``
      - out
      - 1
-     - registered copy of the inverted gate enable (gate closed, lane fully
-       drained)
+     - the lane's gated clock has stopped (lane fully drained), from a
+       register that toggles behind the gate; two cycles after the enable
    * - ``sts_init_busy``
      - out
      - 1
@@ -383,7 +384,7 @@ Addresses are byte addresses. Bits not listed read as 0 and ignore writes.
      - ``STATUS``
      - RO
      -
-     - [3:0] lane idle, [4] write-back work outstanding (queued, being
+     - [3:0] lane idle (its gated clock stopped), [4] write-back work outstanding (queued, being
        solved or waiting for the lane), [5] command pending, [6]
        configuration pending, [7] core in reset
    * - 0x03C
@@ -509,9 +510,10 @@ Where requests meet
        threshold write to a lane that is initializing goes after all the
        initialization words and stands.
    * - Write-back and read of one segment in the lane
-     - The loaded entry and the reference mean come from the newest write-back
-       of that segment formed in time (the specification gives the cycles),
-       whatever the path. A port A read that would meet a port B write of the
+     - The reference mean comes from the newest write-back of that segment
+       formed in time (the specification gives the cycles), whatever the
+       path. So does the loaded entry, unless the kept entry holds that
+       segment, whose wide values are loaded instead. A port A read that would meet a port B write of the
        same address in one cycle is skipped and the bypass supplies the word.
    * - Two write-backs of one segment in a queue
      - The newer replaces the queued word (merge), and only it is solved.
@@ -563,6 +565,10 @@ Where requests meet
      - The solve is discarded and counted nowhere, the result register and
        the lane's queue are cleared.
    * - ``CTRL.lane_en`` set during initialization or while ``needs_init``
-     - The lane takes pixels only once initialization is done.
+     - The lane takes pixels only once initialization is done. Initialization
+       starts when the core takes the ``INIT`` command, so a ``lane_en`` write
+       that reaches the core before a later-taken command lets the lane take
+       pixels until the command arrives. Those pixels are decided and written
+       back before the initialization starts.
    * - Threshold write to a lane that needs initialization
      - Written, then overwritten by the initialization.

@@ -141,12 +141,26 @@ Segment change
 Loading the active entry
    When the pixel in L8 has a segment other than the active entry's, or there is
    no valid active entry, the new segment's entry is loaded in cycle *a* + 8
-   and the pixel's update is applied to it. The loaded entry is the unpacked
-   form of the newest write-back of that segment formed in a cycle no later
-   than *a* + 7, or the initialization word if there was none since
-   initialization. The lane takes it from the L2 read or from the bypass of
+   and the pixel's update is applied to it. Unless the kept entry holds that
+   segment (below), the loaded entry is the unpacked form of the newest
+   write-back of that segment formed in a cycle no later than *a* + 7, or the
+   initialization word if there was none since initialization. The lane takes it from the L2 read or from the bypass of
    recent write-backs. After its own flush an active entry keeps its wide
    values and is not replaced by its packed form.
+
+Kept entry
+   At every load the entry that leaves the active register is kept in a second
+   register in its wide form, with its segment, whether it was dirty or not.
+   When the pixel in L8 loads the segment of the kept entry, the kept wide
+   values are loaded in place of the unpacked word, and the leaving entry is
+   kept in their place. The kept entry is valid once a load has replaced a
+   valid active entry, and is cleared by a core reset and by initialization.
+   It is the newest state of its segment, because a segment is written back
+   only while it is active. The reference mean of a decision is still taken
+   from the packed word. Without the kept entry, every reload would drop the
+   fractions of the means, and their dithered requantization would make the
+   reference mean wander by a few counts on a segment that is left and
+   resumed every few pixels.
 
 Write-back triggers
    A write-back is triggered in cycle *c* by one of these events, and every one
@@ -387,22 +401,33 @@ training. Below 5 the reference mean's own noise adds to every deviation and
 biases the diagonal entries up by about 1 / (2^(k+1) - 1). Values below 2 act
 as 2 and values above 12 act as 12.
 
-An entry tracks a step in variance to within 3% at both ends of the range when
-the background noise is at least 30 counts per feature. At 10 counts it does
-not at k = 12, which is a listed miss. The cause is the reference mean. It is
-the stored integer mean, and the dithered requantization at every reload makes
-it wander by a few counts, which adds to the variance that the entry sees.
+An entry tracks a step in variance to within 3% at both ends of the range, at
+10, 30 and 100 counts of background noise, when its segment's runs are broken
+by another segment. The reference mean is the stored mean, rounded to 2 counts
+on I and 1 count on Qa and Qb, and each write-back requantizes it with dither.
+If every reload started from that word, the mean would wander by about 4.5
+counts rms on I at k = 12, which at 10 counts of noise adds about 9% to C00
+(the tracking figure was 6.14%). The
+kept entry removes that wander when the segment is resumed after one other
+segment. In a rotation of three segments in short runs every reload comes from
+the stored word, and the entry tracks within 4.6% at k = 12 and 10 counts. That
+is a listed miss. The 96-bit word has no bits left for finer means, and giving
+them bits from the mantissas raised the share of write-backs that are not
+positive definite under common-mode gain noise from under 1% to 15%.
 
 The model's tracking tests feed segment runs of 1 to 8 pixels, each followed
-by one pixel of another segment, so the entry is packed and unpacked on every
-run. At a noise level of sigma counts the background has standard deviations
+by one pixel of another segment, so the entry is written back on every run and
+reloaded from the kept entry. Only the rotation case reloads from the stored
+word. At a noise level of sigma counts the background has standard deviations
 of 1.5 sigma on I and 1.05 sigma on Qa and Qb after the step, with the
 correlations changed. The error is that of the average of all write-backs over
 a window of 32 x 2^k pixels (at least 80,000) that starts 10 x 2^k pixels after
 the step, for the worst of the six entries, the off-diagonals taken relative to
-sqrt(Cii Cjj). Averages over a quarter of that window deviate more (up to 5.8%
-at k = 12), and single write-backs, which are what one solve sees, deviate by
-2.4% to 7.5% rms on the diagonals at k = 12 and about 18% at k = 5.
+sqrt(Cii Cjj). Averages over a quarter of that window deviate more (up to 3.0%
+at k = 5 and 2.1% at k = 12), and single write-backs, which are what one solve
+sees, deviate by 1.5% to 2.5% rms on the diagonals at k = 12 and about 18% at
+k = 5. The rotation case feeds runs of 1 to 8 pixels of segments 1, 2 and 3 in
+turn.
 
 .. list-table:: Tracking of a step in variance (model, limit 3%)
    :header-rows: 1
@@ -414,34 +439,39 @@ at k = 12), and single write-backs, which are what one solve sees, deviate by
      - Model test
    * - 5
      - 10
-     - 2.20%
+     - 1.29%
      - pass
      - ``test_tracking_low_rate``
    * - 5
      - 30
-     - 1.21%
+     - 1.19%
      - pass
      - ``test_tracking_low_rate``
    * - 5
      - 100
-     - 1.18%
+     - 1.16%
      - pass
      - ``test_tracking_low_rate``
    * - 12
      - 10
-     - 6.14%
-     - fail, listed miss
+     - 0.98%
+     - pass
      - ``test_tracking_high_rate_low_noise``
    * - 12
      - 30
-     - 1.91%
+     - 0.53%
      - pass
      - ``test_tracking_high_rate``
    * - 12
      - 100
-     - 1.12%
+     - 0.53%
      - pass
      - ``test_tracking_high_rate``
+   * - 12, three segments in rotation
+     - 10
+     - 4.61%
+     - fail, listed miss
+     - ``test_tracking_three_segments``
 
 .. list-table:: Other figures from the model
    :header-rows: 1
@@ -450,10 +480,11 @@ at k = 12), and single write-backs, which are what one solve sees, deviate by
      - Value
      - Model test
    * - diagonal bias below the range, k = 3 and k = 4
-     - +5.97% and +2.57%
+     - +5.96% and +2.54%
      - ``test_tracking_below_range``
-   * - reference mean wander at k = 12, 10 counts of noise (rms on I)
-     - 4.5 counts, adding 9% to C00
+   * - reference mean error at k = 12, 10 counts of noise (rms on I), one
+       other segment and three segments in rotation
+     - 0.84 and 2.66 counts, adding 0.3% and 3.2% to C00
      - ``test_reference_mean_walk``
    * - entry for p = 1000 +- 100 without and with dither, k = 10
      - 968.75 and 998.46
@@ -467,7 +498,7 @@ at k = 12), and single write-backs, which are what one solve sees, deviate by
      - ``test_mean_removed``
    * - common-mode gain noise of 2%: write-backs not positive definite at
        k = 5, 8 and 12
-     - 0%, 0.77% and 0.73%
+     - 0%, 0% and 0%
      - ``test_common_mode_gain_noise``
    * - solver against floating point, worst relative error of the weight
        vector (300 random matrices, and at wexp 7)
@@ -744,8 +775,14 @@ that starts *a* + 2, when the pixel enters L2. A weight write or an
 initialization request to a closed lane opens the gate the same way and is
 never lost. The gate closes one cycle after ``wb_valid`` of the last
 write-back clears. ``cand_valid`` and ``wb_valid`` are one-cycle pulses and are
-low before the gate closes. ``sts_idle`` is a registered copy of the inverted
-gate enable. The gate is held open while the lane is in reset, so every gated
+low before the gate closes. ``sts_idle`` shows the clock itself and not the
+enable. A register behind the gate toggles at every edge that the gate passes,
+and a register on the ungated branch compares it with its value one cycle
+earlier. ``sts_idle`` is 1 from the second cycle after the gate blocks an edge
+and 0 from the second cycle after it passes one, so it rises two cycles after
+the enable falls, and a gate that fails to close never shows idle. The compare
+register resets unequal to the toggle, so the first edge after reset never
+shows idle. The gate is held open while the lane is in reset, so every gated
 register also sees clock edges during reset, and it closes in the second cycle
 after reset when no work is left.
 

@@ -268,12 +268,15 @@ class Lane:
         self.index = 0
         self.store_cycle = [None] * SEGMENTS
         self.active = None
+        self.victim = None
         self.last_accept = None
         self.last_formation = None
         self.pixel_count = 0
         self.update_count = 0
         self.clean_changes = 0
         self.history_loads = 0
+        self.loads = 0
+        self.victim_loads = 0
 
     # Weight writes
 
@@ -398,7 +401,9 @@ class Lane:
                     self.write_back(cycle, "change")
                 else:
                     self.clean_changes += 1
+            outgoing = self.active
             self.active = self.load(cycle, seg)
+            self.victim = outgoing
         entry = self.active
         if not updates:
             return
@@ -421,6 +426,13 @@ class Lane:
             raise ValueError("entry loaded from a write-back formed in its own cycle")
         entry = ActiveEntry(seg, self.cov_store[seg])
         entry.source_cycle = formed
+        self.loads += 1
+
+        # Take the entry that left last in its full width, since the stored word has lost its fractions
+        if self.victim is not None and self.victim.seg == seg:
+            entry.cov = self.victim.cov[:]
+            entry.means = self.victim.means[:]
+            self.victim_loads += 1
 
         # Count the loads that the L2 read cannot serve (write-back formed after cycle a)
         if formed is not None and formed >= cycle - PIPELINE_DEPTH + 1:

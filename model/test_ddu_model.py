@@ -96,9 +96,10 @@ def entry_errors(estimate, truth):
             for n in range(6)]
 
 
-def short_runs(lane, rng, sources, count, on_pixel=None):
-    # Feed runs of 1 to 8 pixels of segment 1, each followed by one pixel of segment 2,
-    # so the entry of segment 1 is packed and unpacked on every run
+def short_runs(lane, rng, sources, count, on_pixel=None, segments=2):
+    # Feed runs of 1 to 8 pixels of segment 1, each followed by one pixel of segment 2, so the
+    # entry of segment 1 is packed and unpacked on every run. With three segments in rotation,
+    # runs of 1 to 8 pixels of segments 2 and 3 follow instead.
     cycle = lane.last_accept if lane.last_accept is not None else 0
     fed = 0
     while fed < count:
@@ -109,8 +110,14 @@ def short_runs(lane, rng, sources, count, on_pixel=None):
             fed += 1
             if on_pixel:
                 on_pixel(chan)
-        cycle += 1
-        lane.pixel(cycle, 2, 0, next(sources[1]))
+        if segments == 2:
+            cycle += 1
+            lane.pixel(cycle, 2, 0, next(sources[1]))
+            continue
+        for other in (2, 3):
+            for _ in range(rng.randint(1, 8)):
+                cycle += 1
+                lane.pixel(cycle, other, 0, next(sources[1]))
     return fed
 
 
@@ -124,7 +131,7 @@ def new_tracking_lane(rate):
     return lane
 
 
-def track_step(rate, sigma, window_constants=32, seed=1, shortest_window=80000):
+def track_step(rate, sigma, window_constants=32, seed=1, shortest_window=80000, segments=2):
     rng = random.Random(seed)
     lane = new_tracking_lane(rate)
 
@@ -150,10 +157,10 @@ def track_step(rate, sigma, window_constants=32, seed=1, shortest_window=80000):
         for n, (i, j) in enumerate(ENTRY_INDEX):
             data[n] += d[i] * d[j]
 
-    short_runs(lane, rng, (background(rng, mean, before), other), settle)
+    short_runs(lane, rng, (background(rng, mean, before), other), settle, segments=segments)
     lane.listeners.append(collect)
-    short_runs(lane, rng, (background(rng, mean, after), other), settle)
-    fed = short_runs(lane, rng, (background(rng, mean, after), other), window, accumulate)
+    short_runs(lane, rng, (background(rng, mean, after), other), settle, segments=segments)
+    fed = short_runs(lane, rng, (background(rng, mean, after), other), window, accumulate, segments=segments)
 
     truth = feature_truth(after)
     average = [sum(s[1][n] for s in samples) / len(samples) for n in range(6)]
@@ -344,8 +351,8 @@ class DitherTests(Started):
 
 
 class TrackingTests(Started):
-    def check_tracking(self, rate, sigma):
-        result = track_step(rate, sigma)
+    def check_tracking(self, rate, sigma, segments=2):
+        result = track_step(rate, sigma, segments=segments)
         passed, worst, errors = tracking_check(result["average"], result["truth"])
         report("k = %d, noise %.0f counts (after the step sigma I %.0f, Qa and Qb %.1f), %d pixels, "
                "%d write-backs averaged" % (rate, sigma, 1.5 * sigma, 1.05 * sigma, result["pixels"],
@@ -381,39 +388,45 @@ class TrackingTests(Started):
         report("check a step in covariance is tracked within 3%% at k = %d with short runs" % RATE_HIGH)
         self.check_rate(RATE_HIGH, NOISE_LEVELS[1:])
 
-    @unittest.expectedFailure
     def test_tracking_high_rate_low_noise(self):
-        """Listed miss: k = 12 at 10 counts of noise tracks outside 3%.
-
-        Every reload drops the fraction bits of the means, so the dithered requantization
-        walks the reference mean by a few counts (measured by test_reference_mean_walk).
-        At 10 counts of noise that walk biases the diagonals beyond the limit.
-        """
-        report("check a step in covariance is tracked within 3%% at k = %d with short runs (listed miss)"
-               % RATE_HIGH)
+        report("check a step in covariance is tracked within 3%% at k = %d with short runs" % RATE_HIGH)
         self.assertTrue(self.check_tracking(RATE_HIGH, NOISE_LEVELS[0]))
 
+    @unittest.expectedFailure
+    def test_tracking_three_segments(self):
+        """Listed miss: three segments in rotation at k = 12 and 10 counts track outside 3%.
+
+        The kept entry holds only the segment that left last, so in a rotation of three
+        segments every reload comes from the stored word, whose requantized mean wanders.
+        """
+        report("check a step is tracked within 3%% at k = %d and 10 counts with three segments in rotation "
+               "(listed miss)" % RATE_HIGH)
+        self.assertTrue(self.check_tracking(RATE_HIGH, NOISE_LEVELS[0], segments=3))
+
     def test_reference_mean_walk(self):
-        report("measure the reference mean error at k = 12 with short runs, which biases the tracking at low noise")
-        rng = random.Random(1)
-        lane = new_tracking_lane(RATE_HIGH)
+        report("measure the reference mean error at k = 12 with short runs, with one and with two other segments")
         mean = (2000, 30, -20)
-        for sigma in (10.0, 100.0):
-            matrix = covariance((1.5 * sigma, 1.05 * sigma, 1.05 * sigma), (-0.2, 0.15, 0.3))
+        sigma = 10.0
+        matrix = covariance((1.5 * sigma, 1.05 * sigma, 1.05 * sigma), (-0.2, 0.15, 0.3))
+        variance = [matrix[i][i] for i in range(3)]
+        walks = {}
+        for segments in (2, 3):
+            rng = random.Random(1)
+            lane = new_tracking_lane(RATE_HIGH)
             sources = (background(rng, mean, matrix), background(rng, (1500, -10, 10), matrix))
-            lane.listeners = []
-            short_runs(lane, rng, sources, 20000)
+            short_runs(lane, rng, sources, 12 << RATE_HIGH, segments=segments)
             log = []
             lane.listeners.append(lambda number, writeback: log.append(cov_values(writeback[2])[1])
                                   if writeback[1] == 1 else None)
-            short_runs(lane, rng, sources, 20000)
+            short_runs(lane, rng, sources, 20000, segments=segments)
             rms = [math.sqrt(sum((m[i] - mean[i]) ** 2 for m in log) / len(log)) for i in range(3)]
-            variance = [matrix[i][i] for i in range(3)]
-            report("noise %.0f counts: rms error of the packed reference mean I %.2f, Qa %.2f, Qb %.2f counts, "
-                   "adding %s to the diagonals" % (sigma, *rms, " ".join("%+.2f%%" % (100 * rms[i] ** 2 / variance[i])
-                                                                       for i in range(3))))
-            if sigma == 10.0:
-                self.assertGreater(rms[0], 1.0)
+            walks[segments] = rms[0]
+            report("%d segments: rms error of the packed reference mean I %.2f, Qa %.2f, Qb %.2f counts, "
+                   "adding %s to the diagonals; %d of %d loads from the kept entry"
+                   % (segments, *rms, " ".join("%+.2f%%" % (100 * rms[i] ** 2 / variance[i]) for i in range(3)),
+                      lane.victim_loads, lane.loads))
+        self.assertLess(walks[2], 1.5)
+        self.assertGreater(walks[3], 2 * walks[2])
 
     def test_tracking_below_range(self):
         report("check k = 3 and 4 are biased by the noise of the reference mean, about 1/(2^(k+1) - 1)")

@@ -378,6 +378,7 @@ module ddu_lane #(
   // Gate and initialization control
   ddu_lane_ctrl u_ctrl (
     .clk            (core_clk),
+    .gclk           (gclk),
     .rst_n          (core_rst_n),
     .init_request   (init_q),
     .accept0        (accept0),

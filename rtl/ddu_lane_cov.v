@@ -58,6 +58,18 @@ module ddu_lane_cov (
   reg [15:0]  idle_count;
   reg         bypass8;
   reg [7:0]   init_addr;
+  reg [25:0]  victim_c00;
+  reg [25:0]  victim_c11;
+  reg [25:0]  victim_c22;
+  reg [26:0]  victim_c01;
+  reg [26:0]  victim_c02;
+  reg [26:0]  victim_c12;
+  reg [17:0]  victim_mean_i;
+  reg [16:0]  victim_mean_qa;
+  reg [16:0]  victim_mean_qb;
+  reg [7:0]   victim_seg;
+  reg         victim_valid;
+  reg         victim8;
 
   // Register the forgetting rate, limited to 2..12
   wire [3:0] rate_limited = (rate < 4'd2) ? 4'd2 : ((rate > 4'd12) ? 4'd12 : rate);
@@ -85,8 +97,15 @@ module ddu_lane_cov (
 
   wire [158:0] active_entries = {c12, c02, c01, c22, c11, c00};
   wire [51:0]  active_means = {mean_qb, mean_qa, mean_i};
-  wire [158:0] base_entries = read8 ? start_entries : active_entries;
-  wire [51:0]  base_means = read8 ? start_means : active_means;
+  wire [158:0] victim_entries = {victim_c12, victim_c02, victim_c01, victim_c22, victim_c11, victim_c00};
+  wire [51:0]  victim_means = {victim_mean_qb, victim_mean_qa, victim_mean_i};
+
+  // Start a segment from the entry that left last when it is that segment's, because the
+  // stored word has lost the fractions and a requantized mean wanders at every reload
+  wire [158:0] load_entries = victim8 ? victim_entries : start_entries;
+  wire [51:0]  load_means = victim8 ? victim_means : start_means;
+  wire [158:0] base_entries = read8 ? load_entries : active_entries;
+  wire [51:0]  base_means = read8 ? load_means : active_means;
 
   // Apply the forgetting step to the diagonal entries
   wire [11:0]  dither = lfsr[11:0] & dither_mask;
@@ -193,17 +212,50 @@ module ddu_lane_cov (
         mean_qa <= next_mean_qa;
         mean_qb <= next_mean_qb;
       end else if (read8) begin
-        c00 <= start_entries[25:0];
-        c11 <= start_entries[51:26];
-        c22 <= start_entries[77:52];
-        c01 <= start_entries[104:78];
-        c02 <= start_entries[131:105];
-        c12 <= start_entries[158:132];
-        mean_i <= start_means[17:0];
-        mean_qa <= start_means[34:18];
-        mean_qb <= start_means[51:35];
+        c00 <= load_entries[25:0];
+        c11 <= load_entries[51:26];
+        c22 <= load_entries[77:52];
+        c01 <= load_entries[104:78];
+        c02 <= load_entries[131:105];
+        c12 <= load_entries[158:132];
+        mean_i <= load_means[17:0];
+        mean_qa <= load_means[34:18];
+        mean_qb <= load_means[51:35];
       end
       active_seg <= seg8;
+    end
+  end
+
+  // Keep the entry that leaves at a segment change
+  always @(posedge clk) begin
+    if (valid8 & read8) begin
+      victim_c00 <= c00;
+      victim_c11 <= c11;
+      victim_c22 <= c22;
+      victim_c01 <= c01;
+      victim_c02 <= c02;
+      victim_c12 <= c12;
+      victim_mean_i <= mean_i;
+      victim_mean_qa <= mean_qa;
+      victim_mean_qb <= mean_qb;
+      victim_seg <= active_seg;
+    end
+  end
+
+  // Decide in L7 whether the pixel's load in L8 takes the kept entry
+  wire victim_next_valid = (valid8 & read8) ? active_valid : victim_valid;
+  wire [7:0] victim_next_seg = (valid8 & read8) ? active_seg : victim_seg;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      victim_valid <= 1'b0;
+      victim8 <= 1'b0;
+    end else if (init_go) begin
+      victim_valid <= 1'b0;
+      victim8 <= 1'b0;
+    end else begin
+      victim_valid <= victim_next_valid;
+      victim8 <= valid7 & read7 & victim_next_valid & (victim_next_seg == seg7);
     end
   end
 

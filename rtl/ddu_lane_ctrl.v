@@ -2,6 +2,7 @@
 
 module ddu_lane_ctrl (
   input  wire       clk,
+  input  wire       gclk,
   input  wire       rst_n,
   input  wire       init_request,
   input  wire       accept0,
@@ -22,6 +23,8 @@ module ddu_lane_ctrl (
 );
 
   reg init_pending;
+  reg clock_toggle;
+  reg toggle_seen;
 
   // Hold the request until a gated edge takes it
   assign init_go = init_request | init_pending;
@@ -45,12 +48,32 @@ module ddu_lane_ctrl (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gate_enable <= 1'b1;
-      sts_idle <= 1'b0;
       sts_init_busy <= 1'b0;
     end else begin
       gate_enable <= open_next;
-      sts_idle <= ~open_next;
       sts_init_busy <= init_active;
+    end
+  end
+
+  // Toggle at every edge that the gate passes
+  always @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      clock_toggle <= 1'b0;
+    end else begin
+      clock_toggle <= ~clock_toggle;
+    end
+  end
+
+  // Report idle once the gated clock has missed an edge, so that the status shows the clock itself
+  // and not only the enable. The copy resets unequal to the toggle, so that the first edge after
+  // reset cannot report idle.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      toggle_seen <= 1'b1;
+      sts_idle <= 1'b0;
+    end else begin
+      toggle_seen <= clock_toggle;
+      sts_idle <= (clock_toggle == toggle_seen);
     end
   end
 
