@@ -1,4 +1,4 @@
-# Simulator runs: scan shift of the placed netlists and the four-state reset check of the RTL
+# Simulator runs: scan shift of the placed netlists, four-state reset checks of the RTL and the final netlists
 
 SIM_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SIM_SRAM_MODELS = $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
@@ -125,3 +125,17 @@ xcheck-selftest: $(FLOW_RTL) tests/xcheck/xcheck_tb.sv
 	$(call xcheck_expect_failure,pslverr,ddu_top_apb.v,pslverr,apb_pslverr)
 	$(call xcheck_expect_failure,out_valid,ddu_top_outfifo.v,out_valid,out_valid)
 	@echo "PASS xcheck selftest: every faulty RTL copy failed"
+
+# Four-state reset checks of the final netlists, with the cell models of the scan check.
+# The lane alone: $(call xcheck_final_lane,LANE_NETLIST,LOG)
+xcheck_final_lane = $(call sim_run,four-state reset check of the lane,$(2),$(SIM_NETLIST_FLAGS) \
+    --top xcheck_lane_tb $(SIM_NETLIST_MODELS) $(1) tests/xcheck/xcheck_lane_tb.sv)
+
+# The top from an unknown start with one reset case (all, core, apb or out):
+# $(call xcheck_final_start,TOP_NETLIST,LANE_NETLIST,CASE,LOG)
+xcheck_final_start = $(call sim_run,four-state start check,$(4),$(SIM_NETLIST_FLAGS) --top xcheck_start_tb \
+    $(SIM_NETLIST_MODELS) $(2) $(1) tests/xcheck/xcheck_start_tb.sv +resets=$(3))
+
+# The top through the sequence of the RTL check: $(call xcheck_final_sequence,TOP_NETLIST,LANE_NETLIST,LOG)
+xcheck_final_sequence = $(call sim_run,four-state reset check,$(3),$(SIM_NETLIST_FLAGS) --top xcheck_tb \
+    $(SIM_NETLIST_MODELS) $(2) $(1) tests/xcheck/xcheck_tb.sv)
