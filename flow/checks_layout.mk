@@ -197,3 +197,86 @@ scan-sim-final-top-selftest: $(SIM_CELLS) tests/scan/bad_netlist.py
 	$(PYTHON) tests/scan/bad_netlist.py lane_inputs $(CHECKS_TOP_NETLIST) $(SCAN_BAD_DIR)/top_lane_inputs_swapped.v
 	@$(call scan_expect_failure,$(call scan_top,$(SCAN_BAD_DIR)/top_lane_inputs_swapped.v,$(CHECKS_LANE_NETLIST),$(SCAN_BAD_DIR)/top_lane_inputs_swapped.log),top_lane_inputs_swapped)
 	@echo "PASS scan selftest: the faulty final top netlist failed"
+
+# Four-state reset checks of the final netlists: the lane alone, then the top with its four lanes from
+# an unknown start for each reset case and through the sequence of the RTL check
+XCHECK_FINAL_DIR := $(CURDIR)/build/xcheck
+XCHECK_RESET_CASES := all core apb out
+
+# Run every reset case of the top and the sequence, and fail once at the end if one failed:
+# $(call xcheck_final_top,TOP_NETLIST,LANE_NETLIST,LOG_DIR)
+define xcheck_final_top
+	failed=""; \
+	for resets in $(XCHECK_RESET_CASES); do \
+	    echo "xcheck: start with the $$resets reset case"; \
+	    ( $(call xcheck_final_start,$(1),$(2),$$resets,$(3)/start_$$resets.log) ) || failed="$$failed $$resets"; \
+	done; \
+	echo "xcheck: sequence of the RTL check"; \
+	( $(call xcheck_final_sequence,$(1),$(2),$(3)/sequence.log) ) || failed="$$failed sequence"; \
+	if [ -n "$$failed" ]; then echo "FAIL four-state checks of the final top: failed in$$failed"; exit 1; fi; \
+	echo "PASS four-state checks of the final top: every reset case and the sequence"
+endef
+
+.PHONY: xcheck-final-lane xcheck-final-top
+xcheck-final-lane xcheck-final-top: SIM_THREADS = $(CHECKS_THREADS)
+xcheck-final-lane: $(SIM_CELLS) tests/xcheck/xcheck_lane_tb.sv
+	@$(call checks_need,$(CHECKS_LANE_NETLIST))
+	@echo "xcheck: final lane netlist $(CHECKS_LANE_NETLIST)"
+	@$(call xcheck_final_lane,$(CHECKS_LANE_NETLIST),$(XCHECK_FINAL_DIR)/lane.log)
+
+xcheck-final-top: $(SIM_CELLS) tests/xcheck/xcheck_start_tb.sv tests/xcheck/xcheck_tb.sv
+	@$(call checks_need,$(CHECKS_TOP_NETLIST) $(CHECKS_LANE_NETLIST))
+	@echo "xcheck: final top netlist $(CHECKS_TOP_NETLIST) with the final lane netlist $(CHECKS_LANE_NETLIST)"
+	@$(call xcheck_final_top,$(CHECKS_TOP_NETLIST),$(CHECKS_LANE_NETLIST),$(XCHECK_FINAL_DIR)/top)
+
+# Copies with one flop's reset pin tied off. Both flops keep their unknown value through a reset with
+# the clocks running, where many others are cleared through their data input. In the lane it is the
+# initialization flag behind sts_init_busy, and the lane check must name that output. At the top it is
+# apb_pslverr, which the start check (all and apb) and the sequence must name. The faulty lane netlist
+# under the good top must fail the start check with all resets and the sequence on a lane's output.
+# The lane's fault shows one cycle after the lane leaves reset, so the core case alone, which checks
+# only while its reset is in force, does not see it.
+XCHECK_BAD_LANE_REGISTER := u_cov.init_busy
+XCHECK_BAD_TOP_REGISTER := u_apb.pslverr
+
+.PHONY: xcheck-final-lane-selftest xcheck-final-top-selftest
+xcheck-final-lane-selftest xcheck-final-top-selftest: SIM_THREADS = $(CHECKS_THREADS)
+xcheck-final-lane-selftest: XCHECK_BAD_DIR = $(XCHECK_FINAL_DIR)/lane_selftest
+xcheck-final-lane-selftest: $(SIM_CELLS) tests/xcheck/xcheck_lane_tb.sv tests/xcheck/bad_reset_netlist.py
+	@$(call checks_need,$(CHECKS_LANE_NETLIST))
+	rm -rf $(XCHECK_BAD_DIR)
+	mkdir -p $(XCHECK_BAD_DIR)
+	$(PYTHON) tests/xcheck/bad_reset_netlist.py $(CHECKS_LANE_NETLIST) $(XCHECK_BAD_LANE_REGISTER) $(XCHECK_BAD_DIR)/lane.v
+	@$(call checks_expect_failure,xcheck selftest lane_reset_tied,\
+	    $(call xcheck_final_lane,$(XCHECK_BAD_DIR)/lane.v,$(XCHECK_BAD_DIR)/lane.log),\
+	    $(XCHECK_BAD_DIR)/lane.out,^xcheck: sts_init_busy is unknown); \
+	grep -m 3 'is unknown' $(XCHECK_BAD_DIR)/lane.out
+	@echo "PASS xcheck selftest: the lane netlist without the $(XCHECK_BAD_LANE_REGISTER) reset failed"
+
+xcheck-final-top-selftest: XCHECK_BAD_DIR = $(XCHECK_FINAL_DIR)/top_selftest
+xcheck-final-top-selftest: $(SIM_CELLS) tests/xcheck/xcheck_start_tb.sv tests/xcheck/xcheck_tb.sv \
+    tests/xcheck/bad_reset_netlist.py
+	@$(call checks_need,$(CHECKS_TOP_NETLIST) $(CHECKS_LANE_NETLIST))
+	rm -rf $(XCHECK_BAD_DIR)
+	mkdir -p $(XCHECK_BAD_DIR)
+	$(PYTHON) tests/xcheck/bad_reset_netlist.py $(CHECKS_TOP_NETLIST) $(XCHECK_BAD_TOP_REGISTER) $(XCHECK_BAD_DIR)/top.v
+	$(PYTHON) tests/xcheck/bad_reset_netlist.py $(CHECKS_LANE_NETLIST) $(XCHECK_BAD_LANE_REGISTER) $(XCHECK_BAD_DIR)/lane.v
+	@for resets in all apb; do \
+	    $(call checks_expect_failure,xcheck selftest top_reset_tied $$resets,\
+	        $(call xcheck_final_start,$(XCHECK_BAD_DIR)/top.v,$(CHECKS_LANE_NETLIST),$$resets,$(XCHECK_BAD_DIR)/top_$$resets.log),\
+	        $(XCHECK_BAD_DIR)/top_$$resets.out,^xcheck: apb_pslverr is unknown) || exit 1; \
+	    grep -m 1 'is unknown' $(XCHECK_BAD_DIR)/top_$$resets.out; \
+	done
+	@$(call checks_expect_failure,xcheck selftest top_reset_tied sequence,\
+	    $(call xcheck_final_sequence,$(XCHECK_BAD_DIR)/top.v,$(CHECKS_LANE_NETLIST),$(XCHECK_BAD_DIR)/top_sequence.log),\
+	    $(XCHECK_BAD_DIR)/top_sequence.out,^xcheck: apb_pslverr is unknown); \
+	grep -m 1 'is unknown' $(XCHECK_BAD_DIR)/top_sequence.out
+	@$(call checks_expect_failure,xcheck selftest lane_reset_tied all,\
+	    $(call xcheck_final_start,$(CHECKS_TOP_NETLIST),$(XCHECK_BAD_DIR)/lane.v,all,$(XCHECK_BAD_DIR)/lane_all.log),\
+	    $(XCHECK_BAD_DIR)/lane_all.out,^xcheck: u_lane[0-3].sts_init_busy is unknown); \
+	grep -m 1 'is unknown' $(XCHECK_BAD_DIR)/lane_all.out
+	@$(call checks_expect_failure,xcheck selftest lane_reset_tied sequence,\
+	    $(call xcheck_final_sequence,$(CHECKS_TOP_NETLIST),$(XCHECK_BAD_DIR)/lane.v,$(XCHECK_BAD_DIR)/lane_sequence.log),\
+	    $(XCHECK_BAD_DIR)/lane_sequence.out,^xcheck: u_lane[0-3] .* is unknown); \
+	grep -m 1 'is unknown' $(XCHECK_BAD_DIR)/lane_sequence.out
+	@echo "PASS xcheck selftest: the top without the $(XCHECK_BAD_TOP_REGISTER) reset failed, and so did the lanes"

@@ -12,6 +12,7 @@ module xcheck_tb;
   // Time to run after each release, long enough for the reset synchronizers and the link handshakes
   localparam real SETTLE_NS = 2000.0;
   localparam int  REPORT_LIMIT = 20;
+  localparam int  STOP_LIMIT = 1000;
 
   logic core_clk = 1'b0;
   logic apb_clk = 1'b0;
@@ -42,6 +43,7 @@ module xcheck_tb;
 
   logic  out_checked = 1'b0;
   logic  apb_checked = 1'b0;
+  logic  lanes_checked = 1'b0;
   string phase = "start";
   int    unknowns = 0;
   int    valid_records = 0;
@@ -188,7 +190,40 @@ module xcheck_tb;
     end else if (unknowns == REPORT_LIMIT + 1) begin
       $display("xcheck: further unknowns are counted but not listed");
     end
+
+    // Stop early, because the lane initializations of a design that stays unknown only run into their
+    // time-outs
+    if (unknowns == STOP_LIMIT) begin
+      $display("FAIL four-state reset check: %0d unknown output values, the run stops at %0.3f ns (%s)",
+               unknowns, $realtime, phase);
+      $finish;
+    end
   endtask
+
+  // Control outputs of the lanes, from their ports inside the top
+  wire [4:0] lane_control [4];
+  assign lane_control[0] = {u_dut.u_lane0.wb_valid, u_dut.u_lane0.wt_ready, u_dut.u_lane0.cand_valid,
+                            u_dut.u_lane0.sts_idle, u_dut.u_lane0.sts_init_busy};
+  assign lane_control[1] = {u_dut.u_lane1.wb_valid, u_dut.u_lane1.wt_ready, u_dut.u_lane1.cand_valid,
+                            u_dut.u_lane1.sts_idle, u_dut.u_lane1.sts_init_busy};
+  assign lane_control[2] = {u_dut.u_lane2.wb_valid, u_dut.u_lane2.wt_ready, u_dut.u_lane2.cand_valid,
+                            u_dut.u_lane2.sts_idle, u_dut.u_lane2.sts_init_busy};
+  assign lane_control[3] = {u_dut.u_lane3.wb_valid, u_dut.u_lane3.wt_ready, u_dut.u_lane3.cand_valid,
+                            u_dut.u_lane3.sts_idle, u_dut.u_lane3.sts_init_busy};
+
+  always @(lane_control[0], lane_control[1], lane_control[2], lane_control[3], lanes_checked,
+           negedge core_clk) begin
+    #0.001;
+    if (lanes_checked) begin
+      checks++;
+      for (int n = 0; n < 4; n++) begin
+        if ($isunknown(lane_control[n])) begin
+          report($sformatf("u_lane%0d {wb_valid, wt_ready, cand_valid, sts_idle, sts_init_busy}", n),
+                 $sformatf("%b", lane_control[n]));
+        end
+      end
+    end
+  end
 
   // Check the outputs of each interface from the first release of its reset on, whenever one changes
   // and in the middle of each out_clk and apb_clk cycle. The check waits 1 ps, so that it sees the value
@@ -223,7 +258,10 @@ module xcheck_tb;
     endcase
     #(length_ns);
     case (name)
-      "core": core_rst_n = 1'b1;
+      "core": begin
+        core_rst_n = 1'b1;
+        lanes_checked = 1'b1;
+      end
       "apb": begin
         apb_rst_n = 1'b1;
         apb_checked = 1'b1;
@@ -237,7 +275,7 @@ module xcheck_tb;
   endtask
 
   initial begin
-    $display("xcheck: top level RTL from an unknown state, clocks of 7.5, 20, 10 and 40 ns running");
+    $display("xcheck: top level from an unknown state, clocks of 7.5, 20, 10 and 40 ns running");
 
     // Run from the unknown state, then apply all three resets at once, off the clock edges
     #100.3;
