@@ -137,8 +137,11 @@ $(TOP_FINAL): $(TOP_ROUTED) flow/scripts/final_slack.tcl
 
 # Lane abstract from its routed database: the LEF, and a timing view for each corner written in a
 # session of its own, so that the fast view keeps the fast clock-to-output times. The views carry the
-# lane's built tree and extracted parasitics.
-$(LANE_ABSTRACT)/ddu_lane.lef: $(LANE_FINAL) flow/scripts/write_abstract.tcl constraints/ddu_lane.func.sdc
+# lane's built tree and extracted parasitics. The pins' gate and diffusion areas are then written into
+# the LEF from the routed lane, so that the top's antenna check sees the cells behind them, and the LEF
+# is read back and checked.
+$(LANE_ABSTRACT)/ddu_lane.lef: $(LANE_FINAL) flow/scripts/write_abstract.tcl constraints/ddu_lane.func.sdc \
+    flow/scripts/pin_antenna.tcl flow/scripts/check_pin_antenna.tcl
 	rm -rf $(LANE_ABSTRACT)
 	mkdir -p $(LANE_ABSTRACT)
 	for corner in slow typ fast; do \
@@ -146,6 +149,53 @@ $(LANE_ABSTRACT)/ddu_lane.lef: $(LANE_FINAL) flow/scripts/write_abstract.tcl con
 	        RUN_LOG_NAME_STEM=abstract_$$corner ABSTRACT_DIR=$(LANE_ABSTRACT) ABSTRACT_STAGE=6_final \
 	        ABSTRACT_SDC=$(CURDIR)/constraints/ddu_lane.func.sdc ABSTRACT_OPEN_LAYER=TopMetal1 || exit 1; \
 	done
+	$(call layout_make,ddu_lane) run RUN_SCRIPT=$(CURDIR)/flow/scripts/pin_antenna.tcl \
+	    RUN_LOG_NAME_STEM=abstract_antenna ABSTRACT_DIR=$(LANE_ABSTRACT) ABSTRACT_STAGE=6_final
+	$(call pin_antenna_check,$(LANE_ABSTRACT)/ddu_lane.lef,abstract_antenna_check)
+
+# Pin antenna check of an abstract: $(call pin_antenna_check,LEF,LOG_STEM). The lane's clock input has
+# no diode, since it would load the root of the built tree.
+pin_antenna_check = $(call layout_make,ddu_lane) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_pin_antenna.tcl \
+    RUN_LOG_NAME_STEM=$(2) PIN_ANTENNA_LEF=$(1) PIN_ANTENNA_NO_DIODE=core_clk
+
+# The check reads the abstract as it stands and never starts the flow. Its selftest takes the gate area
+# off one input, the diode's diffusion off another, the driver's diffusion off one output, and every
+# antenna statement off all pins (as an abstract writer without antenna data leaves them), each in a copy
+# of the abstract. It passes only when the good abstract passes and each copy fails for its fault.
+PIN_ANTENNA_BAD_DIR := $(FLOW_BUILD)/ddu_lane/bad_abstracts
+check_bad_abstract = status=0; \
+	$(call pin_antenna_check,$(PIN_ANTENNA_BAD_DIR)/$(1).lef,selftest_antenna_$(1)) \
+	    > $(PIN_ANTENNA_BAD_DIR)/$(1).log 2>&1 || status=$$?; \
+	grep -m 3 '^pin antenna: FAIL' $(PIN_ANTENNA_BAD_DIR)/$(1).log; \
+	if [ $$status -ne 0 ] && grep -q '^pin antenna: FAIL $(2)' $(PIN_ANTENNA_BAD_DIR)/$(1).log; then \
+	    echo "pin antenna selftest: $(1) fails as it must"; \
+	else \
+	    echo "pin antenna selftest: FAIL, $(1) was not caught (exit $$status)"; exit 1; \
+	fi
+
+.PHONY: check-pin-antenna check-pin-antenna-selftest
+check-pin-antenna: flow/scripts/check_pin_antenna.tcl
+	@test -f $(LANE_ABSTRACT)/ddu_lane.lef || { echo "FAIL $@: $(LANE_ABSTRACT)/ddu_lane.lef is missing"; exit 1; }
+	$(call pin_antenna_check,$(LANE_ABSTRACT)/ddu_lane.lef,abstract_antenna_check)
+
+check-pin-antenna-selftest: flow/scripts/check_pin_antenna.tcl
+	@test -f $(LANE_ABSTRACT)/ddu_lane.lef || { echo "FAIL $@: $(LANE_ABSTRACT)/ddu_lane.lef is missing"; exit 1; }
+	rm -rf $(PIN_ANTENNA_BAD_DIR)
+	mkdir -p $(PIN_ANTENNA_BAD_DIR)
+	$(call pin_antenna_check,$(LANE_ABSTRACT)/ddu_lane.lef,selftest_antenna_good) > $(PIN_ANTENNA_BAD_DIR)/good.log 2>&1 \
+	    || { tail -n 5 $(PIN_ANTENNA_BAD_DIR)/good.log; echo "pin antenna selftest: FAIL, the good abstract fails"; exit 1; }
+	grep '^pin antenna: pass' $(PIN_ANTENNA_BAD_DIR)/good.log
+	sed '/^  PIN det_valid$$/,/^  END det_valid$$/{/ANTENNAMODEL\|ANTENNAGATEAREA/d}' $(LANE_ABSTRACT)/ddu_lane.lef \
+	    > $(PIN_ANTENNA_BAD_DIR)/gate_missing.lef
+	sed '/^  PIN det_sof$$/,/^  END det_sof$$/{/ANTENNADIFFAREA/d}' $(LANE_ABSTRACT)/ddu_lane.lef \
+	    > $(PIN_ANTENNA_BAD_DIR)/diode_missing.lef
+	sed '/^  PIN wt_ready$$/,/^  END wt_ready$$/{/ANTENNADIFFAREA/d}' $(LANE_ABSTRACT)/ddu_lane.lef \
+	    > $(PIN_ANTENNA_BAD_DIR)/diffusion_missing.lef
+	sed '/^ *ANTENNA/d' $(LANE_ABSTRACT)/ddu_lane.lef > $(PIN_ANTENNA_BAD_DIR)/no_antenna.lef
+	@$(call check_bad_abstract,gate_missing,input det_valid has no gate area)
+	@$(call check_bad_abstract,diode_missing,input det_sof has no diffusion area)
+	@$(call check_bad_abstract,diffusion_missing,output wt_ready has no diffusion area)
+	@$(call check_bad_abstract,no_antenna,input det_chan\[0\] has no gate area)
 
 # Netlist of the placed lane, and a copy without the scan outputs for the equivalence check
 LANE_PLACED_NETLIST := $(FLOW_BUILD)/ddu_lane/netlist/ddu_lane.v

@@ -67,6 +67,9 @@ export CONSTRAINTS_FILE = $(SDC_FILE)
 # Keep 0.1 ns of hold in hand, which the SRAMs' address and data inputs need.
 export HOLD_SLACK_MARGIN = 0.1
 
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(LANE_FLOW)/pre_global_route.tcl
+
 # Finishing
 # Fill without decap cells, which break Metal1 spacing (M1.b) beside the cells.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

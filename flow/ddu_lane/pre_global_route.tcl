@@ -1,0 +1,29 @@
+# Lane before global routing
+
+# Add an antenna diode beside each input pin
+# The top's wires reach the gates behind a lane input through its pin alone, and the top has no rows
+# beside the lane's west edge to hold a diode of its own. A diode at the pin, joined on the pin's layer
+# or below, protects those gates from every wire of the top, and the abstract gives the top its
+# diffusion area. The clock input is left out, since a diode there would load the root of the built
+# tree.
+set block [ord::get_db_block]
+set pin_diode [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    if {[llength [$net getITerms]] == 0} continue
+    regsub -all {[^A-Za-z0-9]+} [$bterm getName] _ base
+    set inst [odb::dbInst_create $block $pin_diode [string trimright $base _]_pin_diode]
+    [$inst findITerm A] connect $net
+    set box [$bterm getBBox]
+    $inst setLocation [$box xMin] [$box yMin]
+    $inst setPlacementStatus PLACED
+    incr diodes
+}
+puts "diodes: $diodes antenna diodes at the lane's inputs"
+
+# Legalize them and join their supplies
+detailed_placement
+global_connect
+check_placement
