@@ -29,9 +29,11 @@ help:
 	@echo "make check-floorplan-lane  floorplan and scan targets of the placed lane"
 	@echo "make final-lane      the lane through clock tree, routing and fill to GDS"
 	@echo "make final-top       the top through its clock trunk, trees, routing and fill to GDS"
-	@echo "make views           the hand-off views of both levels in build/views"
+	@echo "make views           the hand-off views of both levels in build/views, after each level's sign-off run"
+	@echo "make views-selftest  the view checks on broken copies of the lane's views"
 	@echo "make signoff         both levels to GDS and views, the sign-off command on each, and own checks"
 	@echo "make doc-images      the routed pictures in doc/images"
+	@echo "make doc-pins        the top's pin table in doc/pins_tours_ddu.rst, from the hand-off LEF"
 
 # Reference model
 model-test:
@@ -61,23 +63,29 @@ flow-ci: place-lane equiv-lane equiv-lane-selftest check-floorplan-lane check-fl
 ci: model-test function-lane function-top flow-ci early-lane early-top
 	@echo "ci: every check passed"
 
-# Full sign-off: both levels from the RTL to GDS and hand-off views, the sign-off command on each level
-# in full, then the project's own checks and their selftests. The top's run needs the lane's.
+# Full sign-off: both levels from the RTL to GDS, the sign-off command on each level in full, then the
+# hand-off views, which take sign-off's parasitics, and the project's own checks and their selftests.
+# The top's run needs the lane's.
 SIGNOFF_OUT := build/signoff
 OWN_CHECKS := flat-timing clock-report check-gated-share check-topmetal2 hold-cells check-utilization \
-    scan-sim-final-lane scan-sim-final-top xcheck
+    scan-sim-final-lane scan-sim-final-top xcheck xcheck-final-lane xcheck-final-top check-pin-antenna
 OWN_SELFTESTS := flat-timing-selftest clock-report-selftest check-gated-share-selftest check-topmetal2-selftest \
-    hold-cells-selftest scan-sim-final-lane-selftest scan-sim-final-top-selftest xcheck-selftest
+    hold-cells-selftest scan-sim-final-lane-selftest scan-sim-final-top-selftest xcheck-selftest \
+    xcheck-final-lane-selftest xcheck-final-top-selftest check-pin-antenna-selftest
 
 .PHONY: signoff signoff-lane signoff-top own-checks own-selftests
-signoff: signoff-lane signoff-top own-checks own-selftests
+signoff: signoff-lane signoff-top
+	$(MAKE) --no-print-directory views own-checks own-selftests VIEW_SIGNOFF=$(CURDIR)/$(SIGNOFF_OUT)
 	@echo "signoff: both levels and the project's own checks ran; see $(SIGNOFF_OUT)/*/report.json"
 
-signoff-lane: views-lane
-	$(SIGNOFF) run signoff/ddu_lane.toml -j $(JOBS) --out $(SIGNOFF_OUT)/ddu_lane
+# Give SIGNOFF_RECORD=--record to write the runs' figures into runs/signoff.csv
+SIGNOFF_RECORD ?=
 
-signoff-top: views-top signoff-lane
-	$(SIGNOFF) run signoff/tours_ddu.toml -j $(JOBS) --out $(SIGNOFF_OUT)/tours_ddu
+signoff-lane: $(LANE_FINAL) $(LANE_ABSTRACT)/ddu_lane.lef
+	$(SIGNOFF) run signoff/ddu_lane.toml -j $(JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/ddu_lane
+
+signoff-top: $(TOP_FINAL) signoff-lane
+	$(SIGNOFF) run signoff/tours_ddu.toml -j $(JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/tours_ddu
 
 own-checks: views-lane views-top
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS)

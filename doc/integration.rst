@@ -1,62 +1,308 @@
 Tours-DDU integration notes
 ===========================
 
-Tours-DDU is delivered as one hard block, ``tours_ddu``, that contains four
-hardened ``ddu_lane`` partitions. You place it as a macro in the detection
-ASIC and connect its detector inputs on the west edge, its host link and APB
-target on the east edge, and its clocks, resets and test ports on the south
-edge. The ports, registers and the outcome of requests that meet are given in
-the interface document. This note covers what you need around the block.
+Tours-DDU is delivered as one hard block, ``tours_ddu``, 2,666.40 um by
+2,664.90 um, that contains four hardened ``ddu_lane`` partitions and 16 SRAM
+macros. You place it as a macro in the detection ASIC. Its detector inputs sit
+on the west edge, its host link and APB target on the east edge, and its
+clocks, resets and test ports on the south edge. The block has one supply
+(``VDD`` and ``VSS``, 1.2 V nominal) and is fed through its own ring. The ports,
+the registers and the outcome of requests that meet are given in the interface
+document. This note covers what you need around the block.
+
+The figures in this note come from three sources. "Sign-off" means the sign-off
+command's full runs of both levels recorded in the run record "First full
+sign-off" (second pair of runs, both ``SIGNOFF PASS``). "Clock report" means
+``make clock-report`` run on the layouts, netlists and parasitics of those
+sign-off runs. "Views" means ``make views`` from the same layouts.
 
 
 Views
 -----
 
-Each level is built from this repository with ``make views``, which writes
-the hand-off views of both levels to ``build/views/LEVEL``. The lane's views
-are the ones that the top is built with.
+``make views`` writes the hand-off views of both levels to
+``build/views/LEVEL``. It takes the parasitics that the sign-off command
+extracts in its full run of that level, so it runs after ``make signoff-lane``
+and ``make signoff-top`` (``make signoff`` runs them in that order). Where a
+level's sign-off parasitics are missing or older than its layout, ``make views``
+stops with a message that names the file. The lane's LEF and timing views are
+the ones that the top is built with. You only need the top's views to place the
+block. The lane's are given in case you time across the levels.
 
 .. list-table:: Views of each level
    :header-rows: 1
 
    * - View
      - File
+     - Notes
    * - Layout
-     - ``LEVEL.gds`` (the top's holds the lanes and the SRAMs)
+     - ``LEVEL.gds``
+     - The top's holds the four lanes and the 16 SRAM macros.
    * - Abstract
-     - ``LEVEL.lef``; the lane's leaves TopMetal1 open between its supply
-       straps, where the top's clock trunk crosses
+     - ``LEVEL.lef``
+     - The top's blocks every layer from Metal1 to TopMetal2 over the whole
+       outline. The lane's leaves TopMetal1 open between its supply straps,
+       where the top's clock trunk crosses. Every signal pin carries its
+       antenna data (see below).
    * - Timing views
-     - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``, each
-       written from the routed layout in a session with that corner alone
-   * - Netlist and parasitics
-     - ``LEVEL.v`` and ``LEVEL.spef`` (the flow's extraction)
+     - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - Written from the routed layout with its extracted parasitics, each
+       corner in a session with that corner's libraries alone. The arcs
+       include the block's own clock insertion.
+   * - Netlist
+     - ``LEVEL.v``
+     - The final netlist with its antenna diodes, without fill cells. The
+       top's instantiates ``ddu_lane``, whose netlist is the lane's view.
+   * - Parasitics
+     - ``LEVEL.signoff_slow_maxrc.spef``, ``LEVEL.signoff_typ.spef``,
+       ``LEVEL.signoff_fast_minrc.spef``, ``LEVEL.flow_typ.spef``
+     - The sign-off extraction at maximum RC (slow), nominal RC (typical) and
+       minimum RC (fast), and the layout flow's own extraction at nominal RC.
+       Each of them annotates ``LEVEL.v`` without a warning. The sign-off files
+       scale capacitance through ``C_UNIT`` (1.12 and 0.88 pF), so your
+       reader must honour it.
    * - Constraints
-     - ``LEVEL.func.sdc`` and ``LEVEL.shift.sdc``, written from the final
-       layout with the port budgets resolved; the sources are in
-       ``constraints/``
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - The functional and the shift mode, with every budget resolved to a
+       number. Port delays refer to one register clock pin of their domain
+       (``-reference_pin``), the register whose arrival is nearest the mean,
+       so they follow the block's tree at every corner. The commented
+       sources, with the reason for each exception, are in ``constraints/``.
 
-The timing views carry the level's built clock tree, so their arcs include
-its insertion delay. Their SPEF is the flow's single extraction; sign-off
-extracts each corner itself, at maximum RC at the slow corner and minimum RC
-at the fast one.
+``make views`` checks what it writes and fails on any fault: every file is
+present and no other, each signal pin of the LEF has its antenna areas, each
+timing view is at its corner's voltage with its delays in corner order, the
+sign-off parasitics are scaled for their corner, and the GDS places its blocks
+and macros. Each mode's constraints are then read on the final netlist alone in
+a fresh OpenROAD session with the cell libraries and no other constraint or
+script file, and any line that is not a plain constraint or any warning fails
+the check. ``make views-selftest`` feeds the
+check broken copies of the lane's views and passes only when each is caught.
 
 
-Clocks and resets
------------------
+Pins
+----
+
+``VDD`` and ``VSS`` are the only supply pins. Every signal pin is on Metal2
+(south edge) or Metal3 (west and east edges), 0.20 um wide and reaching 0.72 um
+into the block. No pin sits on the north edge. The table below is generated
+from the top's LEF view by ``flow/scripts/pin_table.py`` (``make doc-pins``).
+
+.. include:: pins_tours_ddu.rst
+
+
+Power
+-----
+
+The block is fed through a ring of two 10 um lines per net, 5 um apart, with
+``VDD`` outside. The ring runs on TopMetal2 along the south and north edges
+and on TopMetal1 along the west and east edges. Inside it, TopMetal2 straps
+(4.80 um) cross the block every 75.6 um and TopMetal1 straps (3.20 um) run
+north to south. All of them are pin shapes of ``VDD`` and ``VSS`` in the LEF.
+
+.. list-table:: Ring lines (um, from the block's origin)
+   :header-rows: 1
+
+   * - Net
+     - South and north lines (TopMetal2), y
+     - West and east lines (TopMetal1), x
+   * - ``VDD``
+     - 4.52 to 14.52 and 2,650.38 to 2,660.38
+     - 5.54 to 15.54 and 2,650.86 to 2,660.86
+   * - ``VSS``
+     - 19.52 to 29.52 and 2,635.38 to 2,645.38
+     - 20.54 to 30.54 and 2,635.86 to 2,645.86
+
+The static IR-drop figure assumes that the chip feeds each net at 24 points of
+its ring, six on each side, at x = 250, 680, 1,110, 1,540, 1,970 and 2,400 um
+on the south and north lines and at the same y on the west and east lines, at
+the middle of each line. Feed the ring at least at these points.
+
+.. list-table:: Power and IR drop on the workload (sign-off, typical corner, 1.2 V)
+   :header-rows: 1
+
+   * - Figure
+     - ``VDD``
+     - ``VSS``
+   * - Block power, 4 lanes and the top
+     - 77.66 mW (64.7 mA)
+     - return of the same current
+   * - of which each lane
+     - 15.81 mW
+     -
+   * - Drop in the top, ring to the lane pins and cells
+     - 0.164% (1.97 mV)
+     - 0.161% (1.93 mV)
+   * - Drop in a lane, from its TopMetal1 pins
+     - 0.054% (0.65 mV)
+     - 0.062% (0.75 mV)
+   * - Drop in the block, top and lane added
+     - 0.218% (2.62 mV)
+     - 0.223% (2.68 mV)
+   * - Left to the chip, of the 3% limit
+     - 2.78% (33.4 mV)
+     - 2.78% (33.3 mV)
+
+The workload is the testbench's sustained run on all four lanes, with activity
+from a simulation without cell delays, so glitch power is left out. The 3%
+limit holds for each rail from the chip's supply to any cell, and the levels
+add. The specification gives 1.5% to each level of the block, of which the
+block uses the figures above. Keep the drop of the chip's grid up to the feed
+points within the share left to it.
+
+
+Clocks
+------
 
 ``core_clk`` must come from the chip clock pad and enter at the ``core_clk``
-pin in the middle of the south edge, because the block's clock trunk starts
-there. ``apb_clk`` and ``out_clk`` are asynchronous to it and to each other.
-``scan_clk`` runs only in shift mode. Insertion and skew inside the block are
-the block's own, so the chip's clock tree only has to deliver each clock to
-its pin.
+pin on the south edge (x = 1,118.40 um), because the block's clock trunk
+starts there. ``apb_clk`` and ``out_clk`` are asynchronous to it and to each
+other. ``scan_clk`` runs only in shift mode. The block builds its own trees,
+so you balance the chip's registers that talk to the block against the
+insertion below. The port budgets count from the mean register clock arrival of
+each domain.
 
-The three resets are active low and asynchronous. They can be asserted and
-released in any order, but each must stay low for at least its minimum length,
-which the specification gives under Resets, with every clock running. After
-any core reset every lane reads ``needs_init`` and takes no pixel until you
-initialize it.
+.. list-table:: Insertion from each clock pin to the block's register and SRAM
+   clock pins (clock report, ns)
+   :header-rows: 1
+
+   * - Clock pin
+     - Mode
+     - Slow min
+     - Slow max
+     - Fast min
+     - Fast max
+   * - ``core_clk``
+     - func
+     - 1.780
+     - 2.501
+     - 0.724
+     - 1.079
+   * - ``apb_clk``
+     - func
+     - 1.279
+     - 1.528
+     - 0.559
+     - 0.669
+   * - ``out_clk``
+     - func
+     - 1.261
+     - 1.429
+     - 0.495
+     - 0.598
+   * - ``scan_clk``
+     - shift
+     - 2.461
+     - 3.291
+     - 0.919
+     - 1.326
+
+Min is the earliest early (derated) arrival and max the latest late arrival,
+with 5% OCV. The ``core_clk`` minimum is at an SRAM clock pin, which the
+block's tree places ahead of the registers. Inside the block the four lane
+clock pins are reached at 0.807 to 0.812 ns (slow) and 0.342 to 0.345 ns
+(fast), a spread of 6 ps and 3 ps against the specification's 150 ps. The
+clock report gives insertion, skew and trunk balance by region at both corners.
+
+.. list-table:: ``core_clk`` by region (clock report, slow corner, ns)
+   :header-rows: 1
+
+   * - Region
+     - Insertion min
+     - Insertion max
+     - Register skew
+   * - each lane
+     - 1.780 to 1.786
+     - 2.454 to 2.461
+     - 0.272 to 0.273
+   * - solver, behind its gate
+     - 1.847
+     - 2.110
+     - 0.066
+   * - rest of the top
+     - 2.095
+     - 2.501
+     - 0.177
+   * - whole block
+     - 1.780
+     - 2.501
+     - 0.438
+
+
+Resets
+------
+
+The three resets are active low and asynchronous. Each is released through a
+two-stage synchronizer in its own domain. They can be asserted and released in
+any order, with every clock running, but each must stay low for at least its
+minimum length.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it does alone
+   * - ``core_rst_n``
+     - 82.5 ns (11 ``core_clk`` cycles)
+     - Clears the lanes and the top's core logic. Every lane then reads
+       ``needs_init`` and takes no pixel until you initialize it. The APB
+       registers keep their values, and records left in the output FIFO are
+       lost.
+   * - ``apb_rst_n``
+     - 82.5 ns (5 ``apb_clk`` cycles)
+     - Returns the APB registers to their reset values, so every lane is
+       disabled and closes. Covariance, weights and thresholds are kept.
+   * - ``out_rst_n``
+     - 52.5 ns (6 ``out_clk`` cycles)
+     - Sets ``out_valid`` low at once and empties the output FIFO. Records
+       lost that way are counted in ``OUT_LOST``, which can count up to three
+       more than were lost.
+
+The specification, section Resets, gives the full effect of each reset on both
+sides of its crossings. In shift mode the synchronizers are bypassed and the
+reset pins act directly.
+
+
+Test
+----
+
+The block has 16 scan chains. In shift mode hold ``scan_mode`` and ``scan_en``
+at 1 and clock ``scan_clk`` (25 MHz, 40 ns). Each domain's root mux then
+selects ``scan_clk``, every clock gate is held open and the reset synchronizers
+are bypassed. In the functional mode hold both at 0. Scan data is shifted on
+the rising edge.
+
+.. list-table:: Scan chains (layout flow's stitching, make place-lane and make place-top)
+   :header-rows: 1
+
+   * - Chains
+     - Ports
+     - Flops per chain
+     - Lockup latches
+   * - lane *n* (0 to 3), three chains each
+     - ``scan_in[3n+2:3n]``, ``scan_out[3n+2:3n]``
+     - 906, 907, 907
+     - one in the third chain, from the gated to the ungated branch
+   * - top, ``core_clk`` domain
+     - ``scan_in[13:12]``, ``scan_out[13:12]``
+     - 2,606 each
+     - one in chain 13, where it passes into the solver's gated branch
+   * - top, ``apb_clk`` domain
+     - ``scan_in[14]``, ``scan_out[14]``
+     - 471
+     - none
+   * - top, ``out_clk`` domain
+     - ``scan_in[15]``, ``scan_out[15]``
+     - 93
+     - none
+
+The chains are stitched by placement, so the order of the flops within a chain
+follows the layout, and the final netlist is the reference for it. The longest
+chain takes 2,606 shift cycles. The scan shift simulation of the final
+netlists (``make scan-sim-final-top``) passes every chain. The SRAM macros'
+BIST ports are tied off inside their wrappers, so memory test goes through the
+functional ports.
 
 
 Bring-up sequence
@@ -78,26 +324,89 @@ off. A lane can be disabled and enabled again at any time. It finishes the
 pixels it has taken and writes its active entry back before its gate closes.
 
 
-Power
------
+What the chip must add or keep
+------------------------------
 
-The block is fed through its supply ring on TopMetal1 and TopMetal2. Connect
-the chip's grid to the ring on all four sides. The static IR-drop limit of 3%
-is shared between the levels, 1.5% inside each lane and 1.5% at the top, and
-the top's share is measured from the ring. TopMetal2 lines wider than 5 um keep
-5 um to their neighbours where they run side by side for over 50 um, so keep
-that spacing where the chip's straps meet the ring.
+- Metal fill. Neither level has metal fill, and the kit's density rules were
+  not run on the block. Add fill over the block with the chip and run the
+  density rules there.
+- No routing over the block. The LEF blocks every layer from Metal1 to
+  TopMetal2 over the whole outline, because the top uses TopMetal1 and
+  TopMetal2 for its ring, straps and clock trunk. Route to the pins and around
+  the block.
+- TopMetal2 spacing at the ring. A TopMetal2 line wider than 5 um must keep
+  5 um to another where they run side by side for over 50 um. The ring's
+  ``VDD`` lines on TopMetal2 end 4.52 um inside the south and north edges, so a
+  wide chip strap that runs along those edges must stay at least 0.48 um
+  outside the block. The block's own lines meet the rule (``make
+  check-topmetal2``: the ring lines stand 5.00 um apart).
+- Antenna data. Every signal pin of the LEF carries the gate area behind it
+  (``ANTENNAGATEAREA`` with ``ANTENNAMODEL OXIDE1``) and, on outputs and on
+  inputs with a diode, the diffusion area (``ANTENNADIFFAREA``), with the
+  partial metal areas of the wires inside. Your antenna check must read them
+  for the wires that reach the pins.
+- Outside drivers and loads. The port budgets assume an ``sg13g2_buf_2``
+  driving each input and 20 fF on each output, with no hold credit from
+  outside.
 
 
-Test
-----
+What was checked
+----------------
 
-The block has 16 scan chains: three in each lane (``scan_in[3n+2:3n]`` for
-lane *n*) and four at the top (``scan_in[15:12]``). In shift mode hold
-``scan_mode`` and ``scan_en`` at 1 and clock ``scan_clk``. Each domain's root
-mux then selects ``scan_clk``, every clock gate is open and the reset
-synchronizers are bypassed, so the reset pins act directly. In the functional
-mode hold both at 0.
+.. list-table::
+   :header-rows: 1
 
-The SRAM macros' BIST ports are tied off inside their wrappers. Memory test
-goes through the functional ports.
+   * - Check
+     - Lane
+     - Top
+     - Run
+   * - Setup and hold in both modes, slow and fast, 5% OCV, extracted
+     - passed
+     - passed, lanes by their timing views
+     - sign-off
+   * - Flat timing across both levels, both modes and corners
+     -
+     - passed
+     - ``make flat-timing`` in the run record "First full sign-off"
+   * - Insertion, skew, trunk balance, gate enables, both corners
+     - passed
+     - passed
+     - clock report
+   * - DRC and LVS
+     - passed, with the kit's extra rules
+     - passed, without the extra rules, lanes as the black boxes that their
+       own run passed
+     - sign-off
+   * - Antennas
+     - passed
+     - passed, on the top's own wires
+     - sign-off
+   * - Static IR drop
+     - 0.062%
+     - 0.164%, from the ring
+     - sign-off
+   * - Scan shift through every chain, final netlists
+     - passed
+     - passed
+     - run record "First full sign-off"
+   * - Views and their constraints read alone
+     - passed
+     - passed
+     - views
+
+Not run or not met:
+
+- The kit's density rules, because neither level has metal fill.
+- The kit's extra DRC rules at the top, which the sign-off command leaves out
+  over 10,000 cells. The lane's run includes them.
+- A clock-path slew limit. The constraints set none, and clock slew is judged
+  only by the sign-off command's clocks check at the typical corner (52 ps at
+  the top and 67 ps in the lane, against 150 ps).
+- The four-state reset check runs on the RTL, not on the final netlist.
+- Gate-level simulation of the view netlists as files of their own. They have
+  the same instances and connections as the netlists that the sign-off command
+  simulates, with the ports of a few instances listed in another order.
+- The antenna diodes at the lanes' edges against the top's wires that reach
+  them, since the top's antenna check sees only its own wires.
+- Timing with the chip's own tree, package or IR drop. The figures above are
+  the block's alone.

@@ -88,23 +88,24 @@ flat-timing-lane:
 	$(call timing_sessions,ddu_lane,flat_timing,flat_lane_given,flat_timing_lane,func shift)
 
 clock-report:
-	$(call timing_sessions,tours_ddu,clock_regions,flat_top_given,clock_report,func)
+	$(call timing_sessions,tours_ddu,clock_regions,flat_top_given,clock_report,func shift)
 
 clock-report-lane:
 	$(call timing_sessions,ddu_lane,clock_regions,flat_lane_given,clock_report_lane,func)
 
-# Selftests. Each case runs one session at the slow corner on a bad input and passes only when the
-# check fails with the expected line, and that line is missing from a session on the good input.
-# $(call timing_good_session,LEVEL,SCRIPT,NAME,SDC,INPUTS)
+# Selftests. Each case runs one session, at the slow corner unless it names another, on a bad input and
+# passes only when the check fails with the expected line, and that line is missing from a session on
+# the good input at the same corner.
+# $(call timing_good_session,LEVEL,SCRIPT,NAME,SDC,INPUTS[,CORNER[,MODE]])
 define timing_good_session
-	@$(call timing_session,$(1),$(2),selftest_$(3),func,slow_1p08V_125C,$(4),$(TIMING_SELFTEST_BUILD)/$(3).txt,$(5)) \
+	@$(call timing_session,$(1),$(2),selftest_$(3),$(or $(7),func),$(or $(6),slow_1p08V_125C),$(4),$(TIMING_SELFTEST_BUILD)/$(3).txt,$(5)) \
 	    > $(TIMING_SELFTEST_BUILD)/$(3).log 2>&1; echo "selftest: good input of $(2) exits $$?, log in $(TIMING_SELFTEST_BUILD)/$(3).log"
 endef
 
-# $(call timing_expect_failure,LEVEL,SCRIPT,CASE,SDC,INPUTS,EXPECTED LINE AFTER 'FAIL CHECK: ',GOOD NAME,OTHER VARIABLES)
+# $(call timing_expect_failure,LEVEL,SCRIPT,CASE,SDC,INPUTS,EXPECTED LINE AFTER 'FAIL CHECK: ',GOOD NAME,OTHER VARIABLES[,CORNER[,MODE]])
 define timing_expect_failure
 	@status=0; \
-	$(call timing_session,$(1),$(2),selftest_$(3),func,slow_1p08V_125C,$(4),$(TIMING_SELFTEST_BUILD)/$(3).txt,$(5) $(8)) \
+	$(call timing_session,$(1),$(2),selftest_$(3),$(or $(10),func),$(or $(9),slow_1p08V_125C),$(4),$(TIMING_SELFTEST_BUILD)/$(3).txt,$(5) $(8)) \
 	    > $(TIMING_SELFTEST_BUILD)/$(3).log 2>&1 || status=$$?; \
 	grep '^FAIL' $(TIMING_SELFTEST_BUILD)/$(3).log | head -n 8; \
 	if grep -q '^FAIL [a-z]*: $(strip $(6))' $(TIMING_SELFTEST_BUILD)/$(strip $(7)).log; then \
@@ -117,7 +118,8 @@ define timing_expect_failure
 endef
 
 # Bad inputs: a chain of delay cells on one clock pin, parasitics without one net, the functional
-# constraints with a shorter core_clk period and without output delays
+# constraints with a shorter core_clk period and without output delays, and the top's shift constraints
+# with scan_clk on a port that the shift mode deselects
 SELFTEST_DELAY_CELL := sg13g2_dlygate4sd3_1
 SELFTEST_DELAY_COUNT := 4
 SELFTEST_LATE_LANE := $(TIMING_SELFTEST_BUILD)/tours_ddu_late_lane.v
@@ -139,6 +141,9 @@ timing-selftest-inputs-top:
 	tclsh tests/timing/delay_clock_pin.tcl $(FLAT_TOP_NETLIST) $(SELFTEST_LATE_LANE) u_lane1 core_clk \
 	    $(SELFTEST_DELAY_COUNT) $(SELFTEST_DELAY_CELL)
 	$(call timing_bad_sdc,tours_ddu)
+	sed 's/\[get_ports scan_clk\]/[get_ports apb_clk]/' constraints/tours_ddu.shift.sdc \
+	    > $(call timing_selftest_sdc,tours_ddu,shift_wrong_port)
+	grep -q 'get_ports apb_clk' $(call timing_selftest_sdc,tours_ddu,shift_wrong_port)
 
 timing-selftest-inputs-lane:
 	rm -rf $(TIMING_SELFTEST_BUILD)/ddu_lane_*
@@ -189,6 +194,15 @@ flat-timing-selftest-lane: timing-selftest-inputs-lane
 	$(call timing_expect_failure,ddu_lane,flat_timing,flat_lane_missing_spef,$(FLAT_LANE_SDC),\
 	    $(call flat_lane_slow,$(FLAT_LANE_NETLIST),$(TIMING_SELFTEST_BUILD)/missing.spef),missing file,flat_lane_good)
 
+# The clock report's fast-corner cases read the fast extraction, and the late lane's delay cells are
+# faster there but still put its pin outside the window
+flat_top_fast = $(call flat_top_inputs,fast_1p32V_m40C,$(1),$(2),$(3),$(4))
+FLAT_TOP_FAST_SPEF = $(call flat_top_spef,fast_1p32V_m40C)
+FLAT_LANE_FAST_SPEF = $(call flat_lane_spef,fast_1p32V_m40C)
+FLAT_TOP_SHIFT_SDC := $(CURDIR)/constraints/tours_ddu.shift.sdc
+FLAT_TOP_SHIFT_WRONG_PORT = $(call timing_selftest_sdc,tours_ddu,shift_wrong_port)
+FLAT_TOP_GOOD_FAST = $(call flat_top_fast,$(FLAT_TOP_NETLIST),$(FLAT_LANE_NETLIST),$(FLAT_TOP_FAST_SPEF),$(FLAT_LANE_FAST_SPEF))
+
 clock-report-selftest: timing-selftest-inputs-top
 	$(call timing_good_session,tours_ddu,clock_regions,clock_good,$(FLAT_TOP_SDC),$(FLAT_TOP_GOOD))
 	$(call timing_expect_failure,tours_ddu,clock_regions,clock_late_lane,$(FLAT_TOP_SDC),\
@@ -196,6 +210,16 @@ clock-report-selftest: timing-selftest-inputs-top
 	    slow_1p08V_125C lane clock pin spread,clock_good)
 	$(call timing_expect_failure,tours_ddu,clock_regions,clock_tight_skew,$(FLAT_TOP_SDC),$(FLAT_TOP_GOOD),\
 	    slow_1p08V_125C u_lane[0-3] skew .* limit 0.100 ns,clock_good,CLOCK_LIMIT_SKEW=0.1)
+	$(call timing_good_session,tours_ddu,clock_regions,clock_good_fast,$(FLAT_TOP_SDC),$(FLAT_TOP_GOOD_FAST),fast_1p32V_m40C)
+	$(call timing_expect_failure,tours_ddu,clock_regions,clock_late_lane_fast,$(FLAT_TOP_SDC),\
+	    $(call flat_top_fast,$(SELFTEST_LATE_LANE),$(FLAT_LANE_NETLIST),$(FLAT_TOP_FAST_SPEF),$(FLAT_LANE_FAST_SPEF)),\
+	    fast_1p32V_m40C lane clock pin spread,clock_good_fast,,fast_1p32V_m40C)
+	$(call timing_expect_failure,tours_ddu,clock_regions,clock_tight_insertion_fast,$(FLAT_TOP_SDC),$(FLAT_TOP_GOOD_FAST),\
+	    fast_1p32V_m40C apb_clk insertion from the port .* limit 0.300 ns,clock_good_fast,\
+	    CLOCK_LIMIT_PORT_CLOCK_INSERTION=0.3,fast_1p32V_m40C)
+	$(call timing_good_session,tours_ddu,clock_regions,clock_good_shift,$(FLAT_TOP_SHIFT_SDC),$(FLAT_TOP_GOOD),slow_1p08V_125C,shift)
+	$(call timing_expect_failure,tours_ddu,clock_regions,clock_shift_wrong_port,$(FLAT_TOP_SHIFT_WRONG_PORT),$(FLAT_TOP_GOOD),\
+	    slow_1p08V_125C scan_clk: no register or SRAM clock pins,clock_good_shift,,slow_1p08V_125C,shift)
 
 clock-report-selftest-lane: timing-selftest-inputs-lane
 	$(call timing_good_session,ddu_lane,clock_regions,clock_lane_good,$(FLAT_LANE_SDC),$(FLAT_LANE_GOOD))

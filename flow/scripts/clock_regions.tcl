@@ -92,12 +92,14 @@ proc clock_sinks {clock} {
 # Count the sinks of one region and work out its insertion and skew, with and without the SRAM pins
 proc region_figures {sinks} {
     set late {}
+    set early_arrivals {}
     set register_middle {}
     set all_middle {}
     set registers 0
     dict for {pin data} $sinks {
         lassign $data kind early latest middle
         lappend late $latest
+        lappend early_arrivals $early
         lappend all_middle $middle
         if {$kind eq "register"} {
             lappend register_middle $middle
@@ -106,7 +108,7 @@ proc region_figures {sinks} {
     }
     if {![llength $late]} { return {} }
     set figures [dict create registers $registers srams [expr {[llength $late] - $registers}] \
-        insertion [tcl::mathfunc::max {*}$late] \
+        insertion [tcl::mathfunc::max {*}$late] earliest_insertion [tcl::mathfunc::min {*}$early_arrivals] \
         skew_all [expr {[tcl::mathfunc::max {*}$all_middle] - [tcl::mathfunc::min {*}$all_middle]}]]
     if {$registers} {
         dict set figures skew [expr {[tcl::mathfunc::max {*}$register_middle] - [tcl::mathfunc::min {*}$register_middle]}]
@@ -135,6 +137,8 @@ proc judge_region {name sinks insertion_limit skew_limit {pin_late ""}} {
     }
     report [format "%s %s: %d registers, %d SRAM clock pins, register arrivals %.3f to %.3f ns" $::corner $name \
         [dict get $figures registers] [dict get $figures srams] [dict get $figures earliest] [dict get $figures latest]]
+    report [format "%s %s insertion from the port: min %.3f ns (early), max %.3f ns (late)" $::corner $name \
+        [dict get $figures earliest_insertion] [dict get $figures insertion]]
     judge "$name insertion from the port" [dict get $figures insertion] $insertion_limit
     if {$pin_late ne ""} {
         judge "$name insertion from the lane clock pin" [expr {[dict get $figures insertion] - $pin_late}] \
@@ -144,6 +148,34 @@ proc judge_region {name sinks insertion_limit skew_limit {pin_late ""}} {
     if {[dict get $figures srams]} {
         judge "$name skew with SRAM pins" [dict get $figures skew_all] $skew_limit
     }
+}
+
+# Report each clock's insertion from its port, earliest and latest, over every register and SRAM pin
+proc insertion_summary {known} {
+    foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+        set sinks [expr {[dict exists $known $clock] ? [dict get $known $clock] : [clock_sinks $clock]}]
+        set early {}
+        set late {}
+        dict for {pin data} $sinks {
+            lappend early [lindex $data 1]
+            lappend late [lindex $data 2]
+        }
+        if {![llength $late]} {
+            fail "$::corner $clock: no register or SRAM clock pins"
+            continue
+        }
+        report [format "%s %s %s insertion summary: %d sinks, min %.3f ns (early), max %.3f ns (late)" \
+            $::mode $::corner $clock [llength $late] [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]]
+    }
+}
+
+# The shift mode has scan_clk alone, which gets only the insertion summary. The regions, the lane clock
+# pins and the gate enables are measured in the functional mode.
+set mode $::env(FLAT_MODE)
+if {[llength [get_clocks -quiet core_clk]] != 1} {
+    report "$mode $corner: no core_clk in this mode, so only each clock's insertion is reported"
+    insertion_summary {}
+    finish
 }
 
 # Read core_clk at every register and SRAM pin
@@ -197,8 +229,8 @@ foreach lane $lanes {
     }
     dict set pin_late $lane [lindex $nearest 1]
     dict set pin_middle $lane [lindex $nearest 2]
-    report [format "%s %s clock pin: arrival %.3f ns, late %.3f ns, at the first of %d cells behind it" \
-        $corner $lane [lindex $nearest 2] [lindex $nearest 1] [llength $loads]]
+    report [format "%s %s clock pin: arrival %.3f ns, early %.3f ns, late %.3f ns, at the first of %d cells behind it" \
+        $corner $lane [lindex $nearest 2] [lindex $nearest 0] [lindex $nearest 1] [llength $loads]]
     judge "$lane clock pin insertion from the port" [lindex $nearest 1] $limit(pin_insertion)
 }
 if {![llength $lanes]} {
@@ -286,5 +318,8 @@ foreach {delay check} {max setup min hold} {
     judge_slack "$corner $check of path group gate_enable" \
         [expr {[dict exists $slacks gate_enable] ? [dict get $slacks gate_enable] : {}}]
 }
+
+# Sum up the insertion of every clock of the mode
+insertion_summary [dict create core_clk $core_sinks]
 
 finish
