@@ -8,7 +8,10 @@ severity, the fix made to the plan (or the reason for none) and the testbench
 run or layout run that covers it. Rows DR-01 to DR-11 come from the first
 review. Rows R2-1 to R2-4 come from a second review of the changed plan, in
 which the cases were reasoned through and nothing was run. Rows R3-1 to R3-8
-come from a third review, of the plan as changed after the second.
+come from a third review, of the plan as changed after the second. Rows R4-1
+to R4-6 come from a review of the built and signed-off design, and of the two
+changes that followed it (the kept entry and the idle flag taken from the
+gated clock), made on the same terms.
 
 Testbench runs are named by their run name. Model tests are the tests of the
 reference model, which ``make model-test`` runs. Layout runs are the records in
@@ -268,6 +271,84 @@ reference model, which ``make model-test`` runs. Layout runs are the records in
        ``test_reference_mean_timing``, ``test_history``,
        ``test_weight_write_timing`` and ``test_signature_scaling``, testbench
        runs cases and weights
+   * - R4-1
+     - The gating run never showed a closed gate. ``sts_idle`` was a copy of
+       the gate enable, so the ports showed the enable and never the clock.
+       With the gate's test enable inverted (gate always open) every run
+       passed, with every lane's clock running all the time.
+     - serious
+     - ``sts_idle`` is taken from the gated clock: a register behind the gate
+       toggles at every passed edge and an ungated register compares it with
+       its value one cycle earlier. The gating run reads ``STATUS`` for each
+       lane in turn while it is gated off by its spot and by ``lane_en``, while
+       it is written to, and after it is woken or enabled, with every record
+       checked.
+     - testbench run gating (each lane stopped twice, 1,066 to 1,072 cycles in
+       all, woken within 16 cycles), lane mutant run (test enable inverted is
+       caught)
+   * - R4-2
+     - Antenna across the levels was judged by nothing of the project's own.
+       The top placed 2,425 diodes by script, on the view that the lanes'
+       abstract had no antenna areas, and those beside the lanes' west-edge
+       pins were legalized far from them, where no rows stand.
+     - serious
+     - The abstract carried the areas already (the router's writer gives
+       them), and the project now writes and checks them itself from the
+       routed lane. Each lane input has a diode beside its pin inside the lane,
+       and the top's script diodes are gone, since its repair now sees the nets
+       into the lanes whole. Diodes in all went from 2,607 to 837.
+     - ``make check-pin-antenna`` and its selftest, the top's antenna check
+       (flow and sign-off), run record "Antenna across the levels" (the
+       stricter deck on the top's GDS, 0 markers before and after)
+   * - R4-3
+     - The initialization sequencer's eight-cycle wait before it reads a
+       lane's idle flag decides the outcome in one case only: the lane is
+       enabled when the command arrives (a ``lane_en`` write after the
+       ``INIT`` write reaches the core first), its clock has stopped, and a
+       pixel is captured in the cycle before the command is taken or in one of
+       the two after. With the wait the pixel is decided and written back
+       before initialization. Without it the pixel leaves no record and no
+       write-back.
+     - minor
+     - None in the design. The cycle in which a command reaches the core is not
+       fixed at the ports (the handshake takes about five ``apb_clk`` cycles),
+       and a command taken three cycles earlier refuses the same pixel, so no
+       port sequence can tell the two apart. The mutant that removes the wait
+       survives for that reason.
+     - testbench run init (one pixel per round 22 to 35 cycles after the
+       ``INIT`` write: every pixel that gives a record also gives its
+       write-back, and later pixels see the initialization word)
+   * - R4-4
+     - The covariance tracking at k = 12 with 10 counts of noise missed 3%
+       (6.14%). Every reload dropped the means' fractions, and their dithered
+       requantization made the reference mean wander by 4.5 counts rms on I.
+     - serious
+     - The kept entry: the entry that leaves the active register is kept in
+       its wide form and loaded again in place of the stored word when its
+       segment returns. Two other attempts missed (run record
+       "Covariance tracking at k = 12 and 10 counts"). Three segments in
+       rotation still track within 4.61% only, a listed miss.
+     - model tests ``test_tracking_high_rate_low_noise`` (0.98%),
+       ``test_reference_mean_walk``, ``test_tracking_three_segments``
+       (expected failure), testbench runs cases, workload and singular (loads
+       from the kept entry checked bit for bit)
+   * - R4-5
+     - With the idle flag taken from the gated clock, both registers reset to
+       0, so the first edge after reset showed idle for one cycle, even with a
+       gate that never closes.
+     - minor
+     - The compare register resets to 1, unequal to the toggle.
+     - none by a run; the reset values give it (specification, Clock gating)
+   * - R4-6
+     - The interface and the specification still said that the loaded entry
+       is always the newest stored word, and that the tracking tests unpack
+       the entry on every run. A checker written from them would predict
+       wrong write-back words after a return to the kept segment.
+     - minor
+     - Both documents name the kept entry, and the tracking text says which
+       case reloads from the stored word.
+     - testbench scoreboard (written from the changed text, it checks every
+       write-back word)
 
 One claim was checked and not taken as a fault. It held that zero hold credit
 on the detector inputs, against a 4.4 ns clock latency at L0, needs about eight
