@@ -32,6 +32,7 @@ help:
 	@echo "make views           the hand-off views of both levels in build/views, after each level's sign-off run"
 	@echo "make views-selftest  the view checks on broken copies of the lane's views"
 	@echo "make signoff         both levels to GDS and views, the sign-off command on each, and own checks"
+	@echo "make signoff-top-extra-rules  the top's DRC with the kit's extra rules (over an hour)"
 	@echo "make doc-images      the routed pictures in doc/images"
 	@echo "make doc-pins        the top's pin table in doc/pins_tours_ddu.rst, from the hand-off LEF"
 
@@ -86,6 +87,17 @@ signoff-lane: $(LANE_FINAL) $(LANE_ABSTRACT)/ddu_lane.lef
 
 signoff-top: $(TOP_FINAL) signoff-lane
 	$(SIGNOFF) run signoff/tours_ddu.toml -j $(JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/tours_ddu
+
+# The top's DRC with the kit's extra rules, which the full run leaves out at this size, from a copy of
+# the top's configuration with only that setting changed
+TOP_EXTRA_RULES_CONFIG := build/signoff-config/tours_ddu.toml
+
+.PHONY: signoff-top-extra-rules
+signoff-top-extra-rules: $(TOP_FINAL)
+	mkdir -p $(dir $(TOP_EXTRA_RULES_CONFIG))
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' signoff/tours_ddu.toml > $(TOP_EXTRA_RULES_CONFIG)
+	grep -q '^extra_rules = true$$' $(TOP_EXTRA_RULES_CONFIG)
+	$(SIGNOFF) run $(TOP_EXTRA_RULES_CONFIG) -j $(JOBS) --only drc --out $(SIGNOFF_OUT)/tours_ddu_extra_rules
 
 own-checks: views-lane views-top
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
