@@ -912,7 +912,9 @@ Floorplan
 Utilization is the placed standard-cell area of all levels plus the 16 macros,
 over the top's core area, and it must be 56%. The outline is derived from the
 synthesized cell areas, with the scan flops added (14.5 um2 more a flop) and
-15% for the clock tree and repair.
+12% for the clock tree and repair. It was derived from the RTL at its freeze and
+is held since. The kept entry, added after the freeze, grows each lane's share
+of its own core from 61.5% to 63.2%.
 
 .. list-table:: Outline
    :header-rows: 1
@@ -920,31 +922,37 @@ synthesized cell areas, with the scan flops added (14.5 um2 more a flop) and
    * - Item
      - Derivation
      - Value
-   * - lane cells
-     - (338,774 + 2,637 x 14.5) um2 x 1.15
-     - 433,700 um2
+   * - lane cells at the freeze
+     - (318,391 + 2,720 x 14.5) um2 x 1.12
+     - 400,771 um2
    * - lane macros
      - 3 x 702.83 x 136.97 um + 784.48 x 118.78 um
      - 381,980 um2
    * - top cells
-     - (660,267 + 6,374 x 14.5) um2 x 1.15
-     - 865,600 um2
+     - (490,721 + 5,776 x 14.5) um2 x 1.12
+     - 643,410 um2
    * - core
-     - (4 x 815,680 + 865,600) um2 / 0.56 = 7.37 mm2
-     - 2.715 mm square
+     - (4 x 782,751 + 643,410) um2 / 0.56 = 6.74 mm2
+     - 2,596.32 x 2,596.86 um
    * - lane
-     - height (2,715 - 2 x 20 - 3 x 40) um / 4, width for 60%
-     - 2,124.48 x 638.82 um (169 rows, 60.1%)
+     - 161 rows, 2,215 pairs of sites
+     - 2,126.40 x 608.58 um (61.5% of its core)
    * - east column
-     - 2,715 - 20 - 2,124.48 - 40 um
-     - 531 um wide (60.0%)
+     - 2,596.32 - 20 - 2,126.40 - 40 um
+     - 409.92 um wide
    * - die
      - core plus 35 um on each side for the supply ring
-     - 2,785.44 x 2,785.86 um
+     - 2,666.40 x 2,664.90 um
+   * - lane cells with the kept entry
+     - (334,348 + 2,943 x 14.5) um2 x 1.12
+     - 422,264 um2 (804,244 um2 with the macros, 63.2% of the lane's core)
+   * - all levels with the kept entry
+     - (4 x 804,244 + 643,410) um2 / 6,742,280 um2
+     - 57.3%
 
 The four lanes are stacked from north (lane 0) to south (lane 3) along the west
-edge, with a 20 um margin, 40 um plain channels between them and a 40 um channel
-between the lanes and the east column. Lanes 0 and 2 are placed mirrored (MX),
+edge, with margins of about 20 um, plain channels of 95 tracks (39.90 um)
+between them and a 40 um channel between the lanes and the east column. Lanes 0 and 2 are placed mirrored (MX),
 so that lanes 0 and 1 face each other across their channel with their clock
 pins, and lanes 2 and 3 do the same. The top's own logic fills the east column,
 with the solver in its middle, the merger, output FIFO and APB registers beside

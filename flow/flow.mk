@@ -235,6 +235,12 @@ check-floorplan-selftest: $(LANE_PLACED) flow/scripts/check_floorplan.tcl flow/s
 	@$(call check_bad_floorplan,macro_flipped,orientation: .*north row is MX)
 	@$(call check_bad_floorplan,detector_pin_east,pins: det_valid .*not on the west edge)
 	@$(call check_bad_floorplan,lockup_bypassed,scan: chain .* without a lockup latch)
+	@status=0; $(call layout_make,ddu_lane) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_floorplan.tcl \
+	    RUN_LOG_NAME_STEM=selftest_density PLACE_DENSITY=0.40 > $(BAD_FLOORPLAN_DIR)/density.log 2>&1 \
+	    || status=$$?; grep '^check: FAIL' $(BAD_FLOORPLAN_DIR)/density.log; \
+	if [ $$status -ne 0 ] && grep -q '^check: FAIL density' $(BAD_FLOORPLAN_DIR)/density.log; then \
+	    echo "floorplan selftest: a placement density of 40% fails as it must"; \
+	else echo "floorplan selftest: FAIL, a placement density of 40% was not caught (exit $$status)"; exit 1; fi
 
 # Utilization over all levels and the channels between lanes, from the final lane and top. The
 # selftest asks for a target of 60% and for channels of 30 um at most, and passes only if each fails.

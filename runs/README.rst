@@ -170,3 +170,33 @@ says otherwise. WNS and TNS are core_clk setup slack in ns.
      - 0 DRC markers
      - 35,816
      - 668,768
+   * - 2026-12-25-antenna-levels (before)
+     - tours_ddu
+     - GDS, script diodes at the lanes' edges, own build folder
+     - 0.000 (slack 0.549)
+     - 0.000
+     - 0.098
+     - as at global route
+     - 0 router violations, 0 antenna violations
+     - n/a
+     - n/a
+   * - 2026-12-25-antenna-levels (after)
+     - tours_ddu
+     - GDS, a diode at each lane input, no script diodes
+     - 0.000 (slack 0.485)
+     - 0.000
+     - 0.101
+     - as at global route
+     - 0 router violations, 0 antenna violations
+     - n/a
+     - n/a
+   * - 2026-12-25-top-extra-rules (signed-off layout of 7aedcd3)
+     - tours_ddu
+     - sign-off DRC with the kit's extra rules, 103 minutes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 DRC markers
+     - n/a
+     - n/a

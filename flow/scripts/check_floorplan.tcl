@@ -1,10 +1,10 @@
 # Floorplan and scan check of the placed lane
 
 # Targets
-# The specification's Floorplan section sizes the lane for 782,751 um2 of cells and macros, which
-# is 61.5% of its core (2116.80 by 601.02 um). The placement density of the config is the upper end
-# that global placement can spread to.
-set utilization_target 61.5
+# The specification's Floorplan section sizes the lane for 804,244 um2 of cells and macros, which
+# is 63.2% of its core (2116.80 by 601.02 um): the outline frozen with the RTL held 782,751 um2, and
+# the kept covariance entry added the rest.
+set utilization_target 63.2
 set utilization_tolerance 3.0
 # Keep this much of the TopMetal1 corridor at mid-x clear of straps, room for the trunk and its spacing.
 set corridor_width 20.0
@@ -115,15 +115,26 @@ foreach inst [$block getInsts] {
 # Check utilization
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-set density_pct [expr {100.0 * $::env(PLACE_DENSITY)}]
 set low [expr {$utilization_target - $utilization_tolerance}]
-set high [expr {min($utilization_target + $utilization_tolerance, $density_pct)}]
+set high [expr {$utilization_target + $utilization_tolerance}]
 set figures [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), range %.1f%% to %.1f%%" \
     $utilization $cell_area $macro_area $core_area $low $high]
 if {$utilization < $low || $utilization > $high} {
     fail utilization $figures
 } else {
     pass utilization $figures
+}
+
+# Check the cells fit the placement density of the config
+# Global placement spreads the cells over the core less the macros, so the density is counted there
+# and not over the whole core.
+set density_pct [expr {100.0 * $::env(PLACE_DENSITY)}]
+set cell_density [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
+set figures [format "%.1f%% of the core outside the macros, placement density %.1f%%" $cell_density $density_pct]
+if {$cell_density > $density_pct} {
+    fail density $figures
+} else {
+    pass density $figures
 }
 
 # Check macro legality: placed, inside the core, on the grid, apart
