@@ -141,10 +141,14 @@ foreach {root chains} $plan {
     set size [llength $ordered]
     for {set chain 0} {$chain < $chains} {incr chain} {
         set piece [lrange $ordered [expr {$chain * $size / $chains}] [expr {($chain + 1) * $size / $chains - 1}]]
-        # Never end a chain on a synchronizer's first stage, whose output crosses domains.
-        set last [lindex $piece end]
-        if {[string match *stage1* [$last getName]] && [llength $piece] > 1} {
-            set piece [linsert [lrange $piece 0 end-1] end-1 $last]
+        # Never end a chain on a synchronizer's first stage, whose output crosses domains. Synchronizers
+        # sit side by side, so the flop moved to the end is the last one that is not a first stage.
+        for {set keep [expr {[llength $piece] - 1}]} {$keep >= 0} {incr keep -1} {
+            if {![string match *stage1* [[lindex $piece $keep] getName]]} break
+        }
+        if {$keep < 0} { error "scan: chain $chain of $root holds only synchronizer first stages" }
+        if {$keep < [llength $piece] - 1} {
+            set piece [concat [lreplace $piece $keep $keep] [list [lindex $piece $keep]]]
         }
         lappend chain_lists $piece
     }
