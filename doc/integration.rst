@@ -10,11 +10,11 @@ clocks, resets and test ports on the south edge. The block has one supply
 the registers and the outcome of requests that meet are given in the interface
 document. This note covers what you need around the block.
 
-The figures in this note come from three sources. "Sign-off" means the sign-off
-command's full runs of both levels recorded in the run record "First full
-sign-off" (second pair of runs, both ``SIGNOFF PASS``). "Clock report" means
-``make clock-report`` run on the layouts, netlists and parasitics of those
-sign-off runs. "Views" means ``make views`` from the same layouts.
+The figures in this note come from three sources, all of release 1.0 (run
+record "Release 1.0", commit 5d694c7). "Sign-off" means the sign-off command's
+full runs of both levels, both ``SIGNOFF PASS``. "Clock report" means ``make
+clock-report`` run on the layouts, netlists and parasitics of those sign-off
+runs. "Views" means ``make views`` from the same layouts.
 
 
 Views
@@ -125,23 +125,23 @@ the middle of each line. Feed the ring at least at these points.
      - ``VDD``
      - ``VSS``
    * - Block power, 4 lanes and the top
-     - 77.66 mW (64.7 mA)
+     - 80.22 mW (66.8 mA)
      - return of the same current
    * - of which each lane
-     - 15.81 mW
+     - 16.27 mW
      -
    * - Drop in the top, ring to the lane pins and cells
-     - 0.164% (1.97 mV)
-     - 0.161% (1.93 mV)
+     - 0.163% (1.96 mV)
+     - 0.167% (2.00 mV)
    * - Drop in a lane, from its TopMetal1 pins
-     - 0.054% (0.65 mV)
-     - 0.062% (0.75 mV)
+     - 0.047% (0.56 mV)
+     - 0.088% (1.05 mV)
    * - Drop in the block, top and lane added
-     - 0.218% (2.62 mV)
-     - 0.223% (2.68 mV)
+     - 0.210% (2.52 mV)
+     - 0.254% (3.05 mV)
    * - Left to the chip, of the 3% limit
-     - 2.78% (33.4 mV)
-     - 2.78% (33.3 mV)
+     - 2.79% (33.5 mV)
+     - 2.75% (33.0 mV)
 
 The workload is the testbench's sustained run on all four lanes, with activity
 from a simulation without cell delays, so glitch power is left out. The 3%
@@ -174,34 +174,34 @@ each domain.
      - Fast max
    * - ``core_clk``
      - func
-     - 1.780
-     - 2.501
-     - 0.724
-     - 1.079
+     - 1.878
+     - 2.653
+     - 0.758
+     - 1.133
    * - ``apb_clk``
      - func
-     - 1.279
-     - 1.528
-     - 0.559
-     - 0.669
+     - 1.352
+     - 1.652
+     - 0.554
+     - 0.709
    * - ``out_clk``
      - func
-     - 1.261
-     - 1.429
-     - 0.495
-     - 0.598
+     - 1.035
+     - 1.150
+     - 0.417
+     - 0.496
    * - ``scan_clk``
      - shift
-     - 2.461
-     - 3.291
-     - 0.919
-     - 1.326
+     - 2.195
+     - 3.301
+     - 0.828
+     - 1.344
 
 Min is the earliest early (derated) arrival and max the latest late arrival,
 with 5% OCV. The ``core_clk`` minimum is at an SRAM clock pin, which the
 block's tree places ahead of the registers. Inside the block the four lane
-clock pins are reached at 0.807 to 0.812 ns (slow) and 0.342 to 0.345 ns
-(fast), a spread of 6 ps and 3 ps against the specification's 150 ps. The
+clock pins are reached at 0.815 to 0.820 ns (slow) and 0.348 to 0.350 ns
+(fast), a spread of 4 ps and 2 ps against the specification's 150 ps. The
 clock report gives insertion, skew and trunk balance by region at both corners.
 
 .. list-table:: ``core_clk`` by region (clock report, slow corner, ns)
@@ -212,21 +212,21 @@ clock report gives insertion, skew and trunk balance by region at both corners.
      - Insertion max
      - Register skew
    * - each lane
-     - 1.780 to 1.786
-     - 2.454 to 2.461
-     - 0.272 to 0.273
+     - 1.878 to 1.883
+     - 2.630 to 2.635
+     - 0.280
    * - solver, behind its gate
-     - 1.847
-     - 2.110
-     - 0.066
+     - 2.074
+     - 2.437
+     - 0.137
    * - rest of the top
-     - 2.095
-     - 2.501
-     - 0.177
+     - 2.253
+     - 2.653
+     - 0.156
    * - whole block
-     - 1.780
-     - 2.501
-     - 0.438
+     - 1.878
+     - 2.653
+     - 0.343
 
 
 Resets
@@ -282,7 +282,7 @@ the rising edge.
      - Lockup latches
    * - lane *n* (0 to 3), three chains each
      - ``scan_in[3n+2:3n]``, ``scan_out[3n+2:3n]``
-     - 906, 907, 907
+     - 981 each
      - one in the third chain, from the gated to the ungated branch
    * - top, ``core_clk`` domain
      - ``scan_in[13:12]``, ``scan_out[13:12]``
@@ -367,7 +367,7 @@ What was checked
    * - Flat timing across both levels, both modes and corners
      -
      - passed
-     - ``make flat-timing`` in the run record "First full sign-off"
+     - ``make flat-timing``, run record "Release 1.0"
    * - Insertion, skew, trunk balance, gate enables, both corners
      - passed
      - passed
@@ -379,34 +379,47 @@ What was checked
      - sign-off
    * - Antennas
      - passed
-     - passed, on the top's own wires
+     - passed, with the gate and diffusion areas behind the lanes' pins read
+       from their abstract
      - sign-off
    * - Static IR drop
-     - 0.062%
-     - 0.164%, from the ring
+     - 0.088%
+     - 0.167%, from the ring
      - sign-off
    * - Scan shift through every chain, final netlists
      - passed
      - passed
-     - run record "First full sign-off"
+     - run record "Release 1.0"
    * - Views and their constraints read alone
      - passed
      - passed
      - views
+   * - Four-state reset check, each reset alone and all together, RTL and
+       final netlists
+     - passed
+     - passed
+     - ``make xcheck``, ``make xcheck-final-lane``, ``make xcheck-final-top``
+   * - Pin antenna areas of the abstract, read back
+     - passed
+     - passed (the top's LEF view)
+     - ``make check-pin-antenna``, views
 
 Not run or not met:
 
 - The kit's density rules, because neither level has metal fill.
-- The kit's extra DRC rules at the top, which the sign-off command leaves out
-  over 10,000 cells. The lane's run includes them.
+- The kit's extra DRC rules at the top in its full runs, which the sign-off
+  command leaves out over 10,000 cells. The lane's run includes them. A run of
+  its own passed on the layout of the first sign-off; on the release layout it
+  had not finished when release 1.0 was recorded.
 - A clock-path slew limit. The constraints set none, and clock slew is judged
-  only by the sign-off command's clocks check at the typical corner (52 ps at
-  the top and 67 ps in the lane, against 150 ps).
-- The four-state reset check runs on the RTL, not on the final netlist.
+  only by the sign-off command's clocks check at the typical corner (53 ps at
+  the top and 64 ps in the lane, against 150 ps).
 - Gate-level simulation of the view netlists as files of their own. They have
   the same instances and connections as the netlists that the sign-off command
   simulates, with the ports of a few instances listed in another order.
-- The antenna diodes at the lanes' edges against the top's wires that reach
-  them, since the top's antenna check sees only its own wires.
+- Four-state simulation with cell and wire delays. The four-state reset check
+  of the final netlists runs without them, so glitches and a reset released
+  close to a clock edge are not covered, and a flop whose reset is masked by
+  its clock during reset is not seen.
 - Timing with the chip's own tree, package or IR drop. The figures above are
   the block's alone.

@@ -802,11 +802,16 @@ gates (``ddu_clock_gate``, test enable on ``scan_en``) instead.
      - Flops
      - Gated
    * - lane, three multipliers
-     - 2,720
-     - 97.5%
+     - 2,943
+     - 99.5%
    * - top
      - 5,776
      - 96.7%
+   * - all levels
+     - 17,548
+     - 98.6%
+
+The figures are from ``make check-gated-share`` on the layouts of release 1.0.
 
 
 Resets

@@ -200,3 +200,43 @@ says otherwise. WNS and TNS are core_clk setup slack in ns.
      - 0 DRC markers
      - n/a
      - n/a
+   * - 2026-12-25-release-1.0 (closure run, 028c8a8)
+     - ddu_lane
+     - full sign-off, SIGNOFF PASS
+     - 0.000 (slack 0.372)
+     - 0.000
+     - 0.050
+     - as at global route
+     - 0 DRC markers
+     - 27,163
+     - 420,803
+   * - 2026-12-25-release-1.0 (closure run, 028c8a8)
+     - tours_ddu
+     - full sign-off, SIGNOFF FAIL on crossings (scan chain end)
+     - 0.000 (slack 0.421)
+     - 0.000
+     - 0.077
+     - as at global route
+     - 0 DRC markers
+     - 33,723
+     - 657,054
+   * - 2026-12-25-release-1.0 (5d694c7)
+     - ddu_lane
+     - full sign-off, SIGNOFF PASS; release run SIGNOFF PASS
+     - 0.000 (slack 0.372)
+     - 0.000
+     - 0.050
+     - as at global route
+     - 0 DRC markers
+     - 27,163
+     - 420,803
+   * - 2026-12-25-release-1.0 (5d694c7)
+     - tours_ddu
+     - full sign-off, SIGNOFF PASS; release run SIGNOFF PASS
+     - 0.000 (slack 0.269)
+     - 0.000
+     - 0.075 (shift)
+     - as at global route
+     - 0 DRC markers
+     - 33,330
+     - 656,524

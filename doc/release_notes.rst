@@ -1,0 +1,111 @@
+Tours-DDU release 1.0
+=====================
+
+Release 1.0 is the four-lane polarization darkfield defect detector as one hard
+block, ``tours_ddu``, with four hardened ``ddu_lane`` partitions and 16 SRAM
+macros, in IHP SG13G2 at 133.3 MHz. Its figures come from commit 5d694c7,
+built from a clean checkout by ``make signoff`` and judged by the sign-off
+command's full and release runs (run record "Release 1.0").
+
+Contents
+--------
+
+You get the RTL and its testbench, the constraints of the functional and the
+shift mode, the synthesis, scan, floorplan, power-grid, clock-tree, routing and
+view scripts, and the sign-off configuration of both levels. ``make views``
+writes the hand-off views of each level: GDS, LEF with the pins' antenna areas,
+Liberty at the slow, typical and fast corners, the final netlist, SPEF from the
+sign-off extraction and from the flow, and the constraints of each mode with
+every budget resolved to a number. The integration notes tell you how to place
+the block. Nothing built is in the repository.
+
+Changes since the first sign-off
+--------------------------------
+
+- A kept covariance entry in each lane. The entry that leaves the active
+  register is loaded again in its wide form when its segment returns, which
+  removes the wander of the reference mean that made the tracking miss 3% at
+  k = 12 with 10 counts of noise.
+- The lanes' idle flag is taken from the gated clock itself, so ``STATUS``
+  shows whether each lane's clock has stopped. The testbench's gating run shows
+  every lane gated off and on again mid-scan with no corrupted record.
+- A diode beside each lane input, the pins' antenna areas written into the
+  lanes' abstract by script and checked, and none of the top's 2,425 diodes
+  placed by script. Diodes in all went from 2,607 to 837.
+- The four-state reset check runs on both final netlists too.
+- The top's DRC with the kit's extra rules was run once.
+- The views take the sign-off parasitics, and the clock report covers both
+  corners.
+
+Figures
+-------
+
+.. list-table:: Release 1.0 against the specification's targets
+   :header-rows: 1
+
+   * - Target
+     - Release 1.0
+   * - core_clk 7.5 ns, setup at the slow corner
+     - lane +0.372 ns, top +0.269 ns (sign-off), +0.269 ns flat
+   * - hold at the fast corner, both modes
+     - lane +0.050 ns, top +0.075 ns (sign-off), +0.044 ns flat
+   * - four lane clock pins within 150 ps, at most 1.8 ns from the port
+     - 0.856 to 0.861 ns, spread 4 ps (slow)
+   * - insertion at most 5.1 ns, skew at most 0.6 ns a partition and 0.8 ns
+       across the block
+     - 2.653 ns, lane 0.280 ns, block 0.343 ns (slow)
+   * - apb_clk and out_clk insertion at most 2.7 ns, skew at most 0.5 ns
+     - 1.652 and 1.150 ns, 0.151 and 0.006 ns
+   * - gate enables as their own path group
+     - setup +1.119 ns slow, hold +0.269 ns fast
+   * - 90% of flops behind a gate
+     - 98.6%
+   * - utilization 56%, channels at most 40 um
+     - 57.36% on the frozen outline, channels 39.90 um
+   * - static IR drop at most 3% a rail
+     - 0.254% in the block (VSS, lane and top added)
+   * - one pixel a cycle a lane, write-back to weights at most 72 cycles
+     - 1000 pixels per kcycle, 49 cycles
+   * - covariance tracks a step in variance within 3%
+     - 0.98% at k = 12 and 10 counts; 4.61% with three segments in rotation
+       (listed miss)
+   * - DRC, LVS, antennas
+     - 0 markers, LVS clean at both levels
+
+The integration notes give the clock insertion for balancing at the chip, the
+power per rail and the share of the IR-drop limit left to the chip.
+
+Listed misses
+-------------
+
+- Covariance tracking with three segments in rotation in short runs misses 3%
+  (4.61% at k = 12 with 10 counts of noise). The kept entry holds only the
+  segment that left last, so every reload in a rotation comes from the stored
+  word, whose requantized mean wanders, and the 96-bit word has no room for
+  finer means. Three attempts are recorded in the run record "Covariance
+  tracking at k = 12 and 10 counts". The miss is a row of ``signoff/pending``
+  and an expected failure of the model tests.
+- The cell counts exceed the estimates: 22,262 a lane and 27,715 at the top
+  synthesized, against about 17,000 and 14,000.
+- One mutant survives at the top (the initialization sequencer's settle
+  compare inverted), which no sequence at the ports can tell apart.
+
+What was run and what was not
+-----------------------------
+
+Run, from a clean checkout of 5d694c7: the model tests, the testbench's twelve
+runs on the RTL and on both netlists of each level, coverage and mutants, both
+levels' full sign-off runs and release runs, the project's own checks with
+their selftests (flat timing, the clock report at both corners, the gated-flop
+share, utilization and channels, TopMetal2 spacing, hold cells, the pins'
+antenna data, scan shift of every chain and the four-state reset check of the
+RTL and both final netlists) and the views with their checks.
+
+Not run:
+
+- the kit's density rules, since neither level has metal fill;
+- the kit's extra DRC rules in the top's full and release runs, which leave
+  them out over 10,000 cells; a separate run of them (``make signoff-top-extra-rules``) passed on the layout of the first sign-off, and on the release layout it had not finished when this release was recorded;
+- gate-level simulation with cell and wire delays, and a clock-path slew check
+  of the project's own, since the constraints set no clock-path slew limit;
+- timing with the chip's clock tree, package or supply.
