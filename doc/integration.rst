@@ -409,8 +409,7 @@ Not run or not met:
 - The kit's density rules, because neither level has metal fill.
 - The kit's extra DRC rules at the top in its full runs, which the sign-off
   command leaves out over 10,000 cells. The lane's run includes them. A run of
-  its own passed on the layout of the first sign-off; on the release layout it
-  had not finished when release 1.0 was recorded.
+  its own with them gave 0 markers on the release layout.
 - A clock-path slew limit. The constraints set none, and clock slew is judged
   only by the sign-off command's clocks check at the typical corner (53 ps at
   the top and 64 ps in the lane, against 150 ps).

@@ -105,7 +105,7 @@ Not run:
 
 - the kit's density rules, since neither level has metal fill;
 - the kit's extra DRC rules in the top's full and release runs, which leave
-  them out over 10,000 cells; a separate run of them (``make signoff-top-extra-rules``) passed on the layout of the first sign-off, and on the release layout it had not finished when this release was recorded;
+  them out over 10,000 cells; a separate run of them on the release layout (``make signoff-top-extra-rules``) gave 0 markers;
 - gate-level simulation with cell and wire delays, and a clock-path slew check
   of the project's own, since the constraints set no clock-path slew limit;
 - timing with the chip's clock tree, package or supply.

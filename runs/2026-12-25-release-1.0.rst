@@ -165,11 +165,13 @@ of the first sign-off (commit 7aedcd3) it passed in 103 minutes with no marker::
             note: black boxes, not checked inside: ddu_lane (passed in .../ddu_lane/report.json)
             note: density was not checked
 
-A run on the closure run's layout was stopped after two hours, at the same time as the release
-runs, to give them the machine. The run on the release layout started at the release build's
-top GDS; it had not finished when this record was written, after 96 minutes, so its verdict is
-not part of this release. The lanes inside are taken as the black boxes that their own runs
-passed, with the extra rules.
+A run on the closure run's layout was stopped after two hours, when the release runs needed the
+machine. The run on the release layout passed in 103 minutes, also with no marker::
+
+    PASS  drc          3 of 3 items passed, 6173 s
+            note: black boxes, not checked inside: ddu_lane (passed in .../ddu_lane_release/report.json)
+
+The lanes inside are taken as the black boxes that their own runs passed, with the extra rules.
 
 Not met or not checked
 ----------------------

@@ -240,3 +240,13 @@ says otherwise. WNS and TNS are core_clk setup slack in ns.
      - 0 DRC markers
      - 33,330
      - 656,524
+   * - 2026-12-25-release-1.0 (5d694c7)
+     - tours_ddu
+     - sign-off DRC with the kit's extra rules, 103 minutes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 DRC markers
+     - n/a
+     - n/a
