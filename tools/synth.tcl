@@ -1,11 +1,14 @@
 # Synthesis of one level
 #
-# gatesyn tools/synth.tcl LEVEL OUT_DIR
+# gatesyn tools/synth.tcl LEVEL OUT_DIR [units]
 # LEVEL is ddu_lane or tours_ddu. The top keeps ddu_lane as a black box, since the lane is hardened apart.
+# With "units", the same synthesis keeps every module as a unit (optimized across the borders, then
+# grouped back into the modules) and writes only OUT_DIR/units.rpt, the cells and area of each module,
+# for the area breakdown. Its netlist is never laid out.
 
-lassign $argv level out_dir
-if {$level ni {ddu_lane tours_ddu} || $out_dir eq ""} {
-    error "usage: gatesyn tools/synth.tcl ddu_lane|tours_ddu OUT_DIR"
+lassign $argv level out_dir mode
+if {$level ni {ddu_lane tours_ddu} || $out_dir eq "" || $mode ni {"" units}} {
+    error "usage: gatesyn tools/synth.tcl ddu_lane|tours_ddu OUT_DIR \[units\]"
 }
 set root [file normalize [file join [file dirname [info script]] ..]]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -32,6 +35,10 @@ set_keep_registers
 # Local clock gates on registers with enables
 set_clock_gating -cells sg13g2_lgcp_1
 
+if {$mode eq "units"} {
+    set_keep_hierarchy -all -across
+}
+
 # Sources
 set sources [lsort [glob $root/rtl/*.v]]
 if {$level eq "tours_ddu"} {
@@ -45,15 +52,22 @@ read_sdc -read_dir /opt/signoff $root/constraints/$level.func.sdc
 
 # Build
 file mkdir $out_dir
-synthesize -stages $out_dir/stages
+if {$mode eq "units"} {
+    synthesize
+    report_cell_usage > $out_dir/units.rpt
+    report_design_area
+    puts "synthesis: wrote $out_dir/units.rpt"
+} else {
+    synthesize -stages $out_dir/stages
 
-# Results
-write_netlist $out_dir/$level.v
-write_hints $out_dir/hints
-report_results
-report_cell_usage > $out_dir/cells.rpt
-report_design_area > $out_dir/area.rpt
-report_checks -path_count 20 -group_path_count 5 > $out_dir/timing.rpt
-report_wns > $out_dir/wns.rpt
-report_tns >> $out_dir/wns.rpt
-puts "synthesis: wrote $out_dir/$level.v"
+    # Results
+    write_netlist $out_dir/$level.v
+    write_hints $out_dir/hints
+    report_results
+    report_cell_usage > $out_dir/cells.rpt
+    report_design_area > $out_dir/area.rpt
+    report_checks -path_count 20 -group_path_count 5 > $out_dir/timing.rpt
+    report_wns > $out_dir/wns.rpt
+    report_tns >> $out_dir/wns.rpt
+    puts "synthesis: wrote $out_dir/$level.v"
+}

@@ -8,6 +8,10 @@ EQUIV_EXE ?= /usr/local/bin/eqcheck
 # Synthesis of one level: $(call run_synthesis,LEVEL,OUT_DIR)
 run_synthesis = $(SYNTH_EXE) tools/synth.tcl $(1) $(2) > $(2)/synth.log 2>&1; status=$$?; tail -n 25 $(2)/synth.log; exit $$status
 
+# The same synthesis with every module kept as a unit, for the area by unit: $(call run_unit_synthesis,LEVEL,OUT_DIR)
+run_unit_synthesis = $(SYNTH_EXE) tools/synth.tcl $(1) $(2) units > $(2)/units.log 2>&1; status=$$?; \
+    tail -n 5 $(2)/units.log; exit $$status
+
 # Place and route: the layout flow runs the router in place of its own binary. laypnr's tree builder
 # takes a skew bound (CTS_MAX_SKEW of the level's config), and its repair_clock_tree evens out the
 # tree once the regional gate has been moved ahead of it.
