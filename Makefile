@@ -35,6 +35,7 @@ help:
 	@echo "make signoff-top-extra-rules  the top's DRC with the kit's extra rules (over an hour)"
 	@echo "make doc-images      the routed pictures in doc/images"
 	@echo "make doc-pins        the top's pin table in doc/pins_tours_ddu.rst, from the hand-off LEF"
+	@echo "make cell-breakdown  standard-cell area and workload power of each level by unit and by class"
 
 # Reference model
 model-test:
@@ -69,10 +70,11 @@ ci: model-test function-lane function-top flow-ci early-lane early-top
 # The top's run needs the lane's.
 SIGNOFF_OUT := build/signoff
 OWN_CHECKS := flat-timing clock-report check-gated-share check-topmetal2 hold-cells check-utilization \
-    scan-sim-final-lane scan-sim-final-top xcheck xcheck-final-lane xcheck-final-top check-pin-antenna
+    scan-sim-final-lane scan-sim-final-top xcheck xcheck-final-lane xcheck-final-top check-pin-antenna \
+    cell-breakdown
 OWN_SELFTESTS := flat-timing-selftest clock-report-selftest check-gated-share-selftest check-topmetal2-selftest \
     hold-cells-selftest scan-sim-final-lane-selftest scan-sim-final-top-selftest xcheck-selftest \
-    xcheck-final-lane-selftest xcheck-final-top-selftest check-pin-antenna-selftest
+    xcheck-final-lane-selftest xcheck-final-top-selftest check-pin-antenna-selftest cell-breakdown-selftest
 
 .PHONY: signoff signoff-lane signoff-top own-checks own-selftests
 signoff: signoff-lane signoff-top

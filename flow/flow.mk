@@ -288,3 +288,4 @@ include tools/sim.mk
 include flow/views.mk
 include flow/checks_layout.mk
 include flow/checks_timing.mk
+include flow/breakdown.mk
