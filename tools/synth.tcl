@@ -58,7 +58,7 @@ if {$mode eq "units"} {
     report_design_area
     puts "synthesis: wrote $out_dir/units.rpt"
 } else {
-    synthesize -stages $out_dir/stages
+    synthesize -effort high -stages $out_dir/stages
 
     # Results
     write_netlist $out_dir/$level.v

@@ -15,6 +15,6 @@ run_unit_synthesis = $(SYNTH_EXE) tools/synth.tcl $(1) $(2) units > $(2)/units.l
 # Place and route: the layout flow runs the router in place of its own binary. laypnr's tree builder
 # takes a skew bound (CTS_MAX_SKEW of the level's config), and its repair_clock_tree evens out the
 # tree once the regional gate has been moved ahead of it.
-PNR_FLOW_VARS = OPENROAD_EXE=$(PNR_EXE) CTS_TOOL_ARGS='-max_skew $$(CTS_MAX_SKEW)' \
+PNR_FLOW_VARS = OPENROAD_EXE=$(PNR_EXE) CTS_TOOL_ARGS='-max_skew $$(CTS_MAX_SKEW) -max_slew $$(CTS_MAX_SLEW)' \
     CLOCK_BALANCE_TCL=$(CURDIR)/tools/clock_balance.tcl CLOCK_TRUNK_ROUTING_TCL=$(CURDIR)/tools/trunk_routing.tcl \
     ROUTED_HOLD_TCL=$(CURDIR)/tools/routed_hold.tcl
