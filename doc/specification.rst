@@ -791,9 +791,16 @@ enable on ``scan_en``. It is open while any queue or result register holds an
 entry or a solve runs, and for one cycle after.
 
 In the lane, synthesis infers local gates for registers with enables. At the
-top every register is clocked through its domain's root clock mux, behind which
-synthesis infers no local gate, so the top's register groups have 108 explicit
-gates (``ddu_clock_gate``, test enable on ``scan_en``) instead.
+top synthesis infers no local gate, so the top's register groups have 134
+explicit gates (``ddu_clock_gate``, test enable on ``scan_en``) instead. 26 of
+them stand in the solver: each of its stage registers that loads on some steps
+of the schedule alone (848 flops in all) sits behind a gate whose enable is
+exactly the OR of the steps that load it, so it sees clock edges only in the
+cycles in which it loads. The registers that load every cycle (the step
+pipeline, the multipliers' products, the Newton registers) and a few single bits
+stay on the solver's branch. Release 1.0 clocked all 1,138 solver flops on
+every cycle of the solver's gate, which made them 4.7 mW of the top's 15.1 mW
+of standard-cell power on the workload.
 
 .. list-table:: Flops behind a regional or local gate (limit 90%)
    :header-rows: 1

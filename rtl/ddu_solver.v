@@ -3,6 +3,7 @@
 module ddu_solver (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
   input  wire        start,
   input  wire [1:0]  start_lane,
   input  wire [7:0]  start_seg,
@@ -80,22 +81,28 @@ module ddu_solver (
   reg         [2:0]  f0;
   reg         [2:0]  f1;
   reg         [2:0]  f2;
+  wire               capture_clk;
 
-  always @(posedge clk) begin
-    if (accept) begin
-      f0 <= start_cov[2:0];
-      f1 <= start_cov[5:3];
-      f2 <= start_cov[8:6];
-      c00 <= {1'b0, start_cov[16:9]};
-      c11 <= {1'b0, start_cov[24:17]};
-      c22 <= {1'b0, start_cov[32:25]};
-      c01 <= {start_cov[40:33], 1'b0};
-      c02 <= {start_cov[48:41], 1'b0};
-      c12 <= {start_cov[56:49], 1'b0};
-      s0 <= sig[15:0];
-      s1 <= sig[31:16];
-      s2 <= sig[47:32];
-    end
+  ddu_clock_gate u_capture_gate (
+    .CLK  (clk),
+    .EN   (accept),
+    .TE   (scan_en),
+    .GCLK (capture_clk)
+  );
+
+  always @(posedge capture_clk) begin
+    f0 <= start_cov[2:0];
+    f1 <= start_cov[5:3];
+    f2 <= start_cov[8:6];
+    c00 <= {1'b0, start_cov[16:9]};
+    c11 <= {1'b0, start_cov[24:17]};
+    c22 <= {1'b0, start_cov[32:25]};
+    c01 <= {start_cov[40:33], 1'b0};
+    c02 <= {start_cov[48:41], 1'b0};
+    c12 <= {start_cov[56:49], 1'b0};
+    s0 <= sig[15:0];
+    s1 <= sig[31:16];
+    s2 <= sig[47:32];
   end
 
   // align the signature to the largest exponent
@@ -117,18 +124,56 @@ module ddu_solver (
                         ({3{step[4] | step[19]}} & sh2);
   wire [22:0] t_next  = {{7{s_pick[15]}}, s_pick} << sh_pick;
 
-  always @(posedge clk) begin
-    if (step[1]) begin
-      sh0 <= f_max - f0;
-      sh1 <= f_max - f1;
-      sh2 <= f_max - f2;
-    end
-    if (step[2])
-      t0 <= t_next;
-    if (step[3])
-      t1 <= t_next;
-    if (step[4])
-      t2 <= t_next;
+  // gate each stage on the step that loads it
+  wire step1_clk;
+  wire step2_clk;
+  wire step3_clk;
+  wire step4_clk;
+
+  ddu_clock_gate u_step1_gate (
+    .CLK  (clk),
+    .EN   (step[1]),
+    .TE   (scan_en),
+    .GCLK (step1_clk)
+  );
+
+  ddu_clock_gate u_step2_gate (
+    .CLK  (clk),
+    .EN   (step[2]),
+    .TE   (scan_en),
+    .GCLK (step2_clk)
+  );
+
+  ddu_clock_gate u_step3_gate (
+    .CLK  (clk),
+    .EN   (step[3]),
+    .TE   (scan_en),
+    .GCLK (step3_clk)
+  );
+
+  ddu_clock_gate u_step4_gate (
+    .CLK  (clk),
+    .EN   (step[4]),
+    .TE   (scan_en),
+    .GCLK (step4_clk)
+  );
+
+  always @(posedge step1_clk) begin
+    sh0 <= f_max - f0;
+    sh1 <= f_max - f1;
+    sh2 <= f_max - f2;
+  end
+
+  always @(posedge step2_clk) begin
+    t0 <= t_next;
+  end
+
+  always @(posedge step3_clk) begin
+    t1 <= t_next;
+  end
+
+  always @(posedge step4_clk) begin
+    t2 <= t_next;
   end
 
   // held values of the solve
@@ -284,31 +329,72 @@ module ddu_solver (
   wire [23:0] det_normal = det[23:0] << det_lead;
 
   // form the cofactors and the determinant
+  wire step5_clk;
+  wire step7_clk;
+  wire det_clk;
+  wire step12_clk;
+
+  ddu_clock_gate u_step5_gate (
+    .CLK  (clk),
+    .EN   (step[5]),
+    .TE   (scan_en),
+    .GCLK (step5_clk)
+  );
+
+  ddu_clock_gate u_step7_gate (
+    .CLK  (clk),
+    .EN   (step[7]),
+    .TE   (scan_en),
+    .GCLK (step7_clk)
+  );
+
+  ddu_clock_gate u_det_gate (
+    .CLK  (clk),
+    .EN   (step[8] | step[9] | step[10] | step[12]),
+    .TE   (scan_en),
+    .GCLK (det_clk)
+  );
+
+  ddu_clock_gate u_step12_gate (
+    .CLK  (clk),
+    .EN   (step[12]),
+    .TE   (scan_en),
+    .GCLK (step12_clk)
+  );
+
   always @(posedge clk) begin
     hold_high <= c_high;
     hold_low <= c_low;
-    if (step[3]) begin
-      a00 <= cof_first;
-      a01 <= cof_second;
-    end
-    if (step[5]) begin
-      a02 <= cof_first;
-      a22 <= cof_second;
-    end
-    if (step[7]) begin
-      a11 <= cof_first[16:0];
-      a12 <= cof_second[16:0];
-    end
+    if (step[11])
+      definite <= (c00 != 9'sd0) & (a22 > 18'sd0) & (det > 28'sd0);
+  end
+
+  always @(posedge step3_clk) begin
+    a00 <= cof_first;
+    a01 <= cof_second;
+  end
+
+  always @(posedge step5_clk) begin
+    a02 <= cof_first;
+    a22 <= cof_second;
+  end
+
+  always @(posedge step7_clk) begin
+    a11 <= cof_first[16:0];
+    a12 <= cof_second[16:0];
+  end
+
+  always @(posedge det_clk) begin
     if (step[8])
       det <= c_product[27:0];
     else if (step[9] | step[10])
       det <= det + c_product[27:0];
-    if (step[11])
-      definite <= (c00 != 9'sd0) & (a22 > 18'sd0) & (det > 28'sd0);
-    if (step[12]) begin
+    if (step[12])
       det[23:0] <= det_normal;
-      det_shift <= det_lead;
-    end
+  end
+
+  always @(posedge step12_clk) begin
+    det_shift <= det_lead;
   end
 
   // Accumulate u from 17-bit cofactors. Both are exact whenever the covariance
@@ -320,13 +406,41 @@ module ddu_solver (
                         ({40{~step[11]}} & z_product[39:0]);
   wire [39:0] u_sum   = u_left + u_right;
 
-  always @(posedge clk) begin
-    if (step[5] | step[11])
-      u0 <= u_sum;
-    if (step[9] | step[13])
-      u1 <= u_sum;
-    if (step[7] | step[15])
-      u2 <= u_sum;
+  wire u0_clk;
+  wire u1_clk;
+  wire u2_clk;
+
+  ddu_clock_gate u_u0_gate (
+    .CLK  (clk),
+    .EN   (step[5] | step[11]),
+    .TE   (scan_en),
+    .GCLK (u0_clk)
+  );
+
+  ddu_clock_gate u_u1_gate (
+    .CLK  (clk),
+    .EN   (step[9] | step[13]),
+    .TE   (scan_en),
+    .GCLK (u1_clk)
+  );
+
+  ddu_clock_gate u_u2_gate (
+    .CLK  (clk),
+    .EN   (step[7] | step[15]),
+    .TE   (scan_en),
+    .GCLK (u2_clk)
+  );
+
+  always @(posedge u0_clk) begin
+    u0 <= u_sum;
+  end
+
+  always @(posedge u1_clk) begin
+    u1 <= u_sum;
+  end
+
+  always @(posedge u2_clk) begin
+    u2 <= u_sum;
   end
 
   // accumulate q from s_i * u_i shifted by the feature's alignment
@@ -339,12 +453,21 @@ module ddu_solver (
   /* verilator lint_on UNUSEDSIGNAL */
 
   // accumulate, then keep the normalized q in the low bits
-  always @(posedge clk) begin
+  wire quad_clk;
+
+  ddu_clock_gate u_quad_gate (
+    .CLK  (clk),
+    .EN   (step[13] | step[15] | step[19] | step[20]),
+    .TE   (scan_en),
+    .GCLK (quad_clk)
+  );
+
+  always @(posedge quad_clk) begin
     if (step[13])
       quad <= q_add;
     else if (step[15] | step[19])
       quad <= quad + q_add;
-    else if (step[20])
+    else
       quad[23:0] <= quad_lead[62:39];
   end
 
@@ -357,28 +480,76 @@ module ddu_solver (
   wire [39:0] u_scaled = u_pick >>> u_shift;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  always @(posedge clk) begin
+  wire u_length_clk;
+  wire u_shift_clk;
+  wire un_a_clk;
+  wire un_chain_clk;
+
+  ddu_clock_gate u_u_length_gate (
+    .CLK  (clk),
+    .EN   (step[12] | step[14]),
+    .TE   (scan_en),
+    .GCLK (u_length_clk)
+  );
+
+  ddu_clock_gate u_u_shift_gate (
+    .CLK  (clk),
+    .EN   (step[16]),
+    .TE   (scan_en),
+    .GCLK (u_shift_clk)
+  );
+
+  ddu_clock_gate u_un_a_gate (
+    .CLK  (clk),
+    .EN   (step[17] | step[19] | step[20]),
+    .TE   (scan_en),
+    .GCLK (un_a_clk)
+  );
+
+  ddu_clock_gate u_un_chain_gate (
+    .CLK  (clk),
+    .EN   (step[17] | step[19] | step[20] | step[35] | step[36]),
+    .TE   (scan_en),
+    .GCLK (un_chain_clk)
+  );
+
+  always @(posedge u_length_clk) begin
     if (step[12])
       u_length <= u_pick_length[5:0];
-    else if (step[14])
+    else
       u_length <= u_length_max;
-    if (step[16])
-      u_shift <= (u_length_max > 6'd24) ? u_excess[3:0] : 4'd0;
-    if (step[17] | step[19] | step[20] | step[35] | step[36]) begin
-      un_b <= un_a;
-      un_c <= un_b;
-    end
-    if (step[17] | step[19] | step[20])
-      un_a <= u_scaled[24:0];
+  end
+
+  always @(posedge u_shift_clk) begin
+    u_shift <= (u_length_max > 6'd24) ? u_excess[3:0] : 4'd0;
+  end
+
+  always @(posedge un_a_clk) begin
+    un_a <= u_scaled[24:0];
+  end
+
+  always @(posedge un_chain_clk) begin
+    un_b <= un_a;
+    un_c <= un_b;
   end
 
   // check definiteness
+  wire step20_clk;
+
+  ddu_clock_gate u_step20_gate (
+    .CLK  (clk),
+    .EN   (step[20]),
+    .TE   (scan_en),
+    .GCLK (step20_clk)
+  );
+
+  always @(posedge step20_clk) begin
+    ok <= definite & ~quad[63] & (|quad[62:0]);
+    quad_exp <= quad_length - 7'd24;
+    f_late <= {f2, f1, f0};
+  end
+
   always @(posedge clk) begin
-    if (step[20]) begin
-      ok <= definite & ~quad[63] & (|quad[62:0]);
-      quad_exp <= quad_length - 7'd24;
-      f_late <= {f2, f1, f0};
-    end
     if (step[30])
       ok_late <= ok;
   end
@@ -395,11 +566,18 @@ module ddu_solver (
   wire [7:0]  exp_sum = {quad_exp[6], quad_exp} + {7'd0, rn_top} + 8'd47 - {3'd0, det_shift} + {7'd0, rn_odd};
   /* verilator lint_on UNUSEDSIGNAL */
 
-  always @(posedge clk) begin
-    if (step[23]) begin
-      mantissa <= rn_mantissa;
-      scale_base <= 7'd14 + exp_sum[7:1] - {3'd0, u_shift};
-    end
+  wire step23_clk;
+
+  ddu_clock_gate u_step23_gate (
+    .CLK  (clk),
+    .EN   (step[23]),
+    .TE   (scan_en),
+    .GCLK (step23_clk)
+  );
+
+  always @(posedge step23_clk) begin
+    mantissa <= rn_mantissa;
+    scale_base <= 7'd14 + exp_sum[7:1] - {3'd0, u_shift};
   end
 
   // seed the reciprocal square root
@@ -427,9 +605,22 @@ module ddu_solver (
   // written, so the register loads in every cycle.
   always @(posedge clk) begin
     newton <= step[24] ? {table_square, 30'd0} : newton_sum[61:0];
+  end
+
+  // load the seed, then each Newton step's root
+  wire root_clk;
+
+  ddu_clock_gate u_root_gate (
+    .CLK  (clk),
+    .EN   (step[24] | root_update),
+    .TE   (scan_en),
+    .GCLK (root_clk)
+  );
+
+  always @(posedge root_clk) begin
     if (step[24])
       root <= table_root;
-    else if (root_update)
+    else
       root <= newton_sum[63:33];
   end
 
@@ -471,29 +662,48 @@ module ddu_solver (
 
   // The three scaled weights pass through one chain. Each is tested at the
   // head as it arrives, and comes back to the head to be rounded.
-  always @(posedge clk) begin
+  wire scaled_clk;
+  wire fit_clk;
+
+  ddu_clock_gate u_scaled_gate (
+    .CLK  (clk),
+    .EN   (|step[42:37]),
+    .TE   (scan_en),
+    .GCLK (scaled_clk)
+  );
+
+  ddu_clock_gate u_fit_gate (
+    .CLK  (clk),
+    .EN   (step[38] | step[39] | step[40]),
+    .TE   (scan_en),
+    .GCLK (fit_clk)
+  );
+
+  always @(posedge scaled_clk) begin
     if (step[37] | step[38] | step[39])
       scaled_a <= weight_sat;
-    else if (step[40] | step[41] | step[42])
+    else
       scaled_a <= scaled_c;
     if (step[37] | step[38] | step[39] | step[40])
       scaled_b <= scaled_a;
-    else if (step[41] | step[42])
+    else
       scaled_b <= {9'd0, weight};
-    if (|step[42:37])
-      scaled_c <= scaled_b;
+    scaled_c <= scaled_b;
+  end
+
+  always @(posedge fit_clk) begin
     if (step[38])
       fit_all <= fits;
-    else if (step[39] | step[40])
+    else
       fit_all <= fit_all & fits;
   end
 
   // track lane, segment and abort of each solve
-  reg [1:0] entry_lane [0:2];
-  reg [7:0] entry_seg [0:2];
-  reg [2:0] entry_aborted;
-  reg [1:0] write_index;
-  reg [1:0] read_index;
+  reg  [1:0] entry_lane [0:2];
+  wire [7:0] entry_seg [0:2];
+  reg  [2:0] entry_aborted;
+  reg  [1:0] write_index;
+  reg  [1:0] read_index;
 
   wire       abort_new = abort_lane_valid & (abort_lane == start_lane);
   wire [1:0] oldest_lane = (read_index == 2'd1) ? entry_lane[1] :
@@ -505,11 +715,30 @@ module ddu_solver (
   wire       abort_done = oldest_aborted | (abort_lane_valid & (abort_lane == oldest_lane));
 
   integer k;
+  genvar  i;
 
-  always @(posedge clk) begin
-    if (accept)
-      entry_seg[write_index] <= start_seg;
-  end
+  // write each entry's segment behind its own gate
+  wire [2:0] entry_write = {3{accept}} & {write_index == 2'd2, write_index == 2'd1, write_index == 2'd0};
+
+  generate
+    for (i = 0; i < 3; i = i + 1) begin : g_entry
+      reg  [7:0] seg_q;
+      wire       entry_clk;
+
+      ddu_clock_gate u_gate (
+        .CLK  (clk),
+        .EN   (entry_write[i]),
+        .TE   (scan_en),
+        .GCLK (entry_clk)
+      );
+
+      always @(posedge entry_clk) begin
+        seg_q <= start_seg;
+      end
+
+      assign entry_seg[i] = seg_q;
+    end
+  endgenerate
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -534,22 +763,36 @@ module ddu_solver (
 
   // register the result
   always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       done <= 1'b0;
+    else
+      done <= step[43];
+  end
+
+  // The result gate also opens during reset, so that simulators starting
+  // with the reset already low still load the reset values.
+  wire result_clk;
+
+  ddu_clock_gate u_result_gate (
+    .CLK  (clk),
+    .EN   (~rst_n | step[43]),
+    .TE   (scan_en),
+    .GCLK (result_clk)
+  );
+
+  always @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
       done_lane <= 2'd0;
       done_seg <= 8'd0;
       done_ok <= 1'b0;
       done_aborted <= 1'b0;
       done_data <= 48'd0;
     end else begin
-      done <= step[43];
-      if (step[43]) begin
-        done_lane <= oldest_lane;
-        done_seg <= oldest_seg;
-        done_ok <= ok_late & ~abort_done;
-        done_aborted <= abort_done;
-        done_data <= (ok_late & ~abort_done) ? {weight_exp, weight, scaled_b[14:0], scaled_c[14:0]} : 48'd0;
-      end
+      done_lane <= oldest_lane;
+      done_seg <= oldest_seg;
+      done_ok <= ok_late & ~abort_done;
+      done_aborted <= abort_done;
+      done_data <= (ok_late & ~abort_done) ? {weight_exp, weight, scaled_b[14:0], scaled_c[14:0]} : 48'd0;
     end
   end
 

@@ -398,6 +398,7 @@ module tours_ddu (
   ddu_solver u_solver (
     .clk              (solver_clk),
     .rst_n            (core_rst_sync),
+    .scan_en          (scan_en),
     .start            (solver_start),
     .start_lane       (solver_start_lane),
     .start_seg        (solver_start_seg),
