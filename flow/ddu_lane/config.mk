@@ -47,6 +47,10 @@ export PDN_TCL = $(LANE_FLOW)/pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.62
+# Constant pins share tie cells, up to the fanout limit, within 40 um
+export POST_RESIZE_TCL = $(COMMON_HOOKS)/tie_merge.tcl
+export TIE_MAX_LOADS = 8
+export TIE_MERGE_DISTANCE = 40
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_HOOKS)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(LANE_FLOW)/pins.tcl
 export SCAN_CHAINS = 3
@@ -56,12 +60,18 @@ export SCAN_BRANCH_GATES = u_gate.u_cell
 # Liberty's fanout limit of 8 binds the clock pins too. CTS_ARGS replaces the cluster size of the
 # flow, so the size is given again there, beside the router's own options from tools/.
 export CTS_CLUSTER_SIZE = 8
+# Leaves aim at a slew of 0.16 ns at the slow corner instead of the libraries' 84 ps, and the tree uses no
+# cell above four times the unit drive (CLOCK_DONT_USE), so that it drives its loads with small cells.
+# Sign-off's clock slew limit is 150 ps at the typical corner.
+export CTS_MAX_SLEW = 0.16
+export CLOCK_DONT_USE = sg13g2_inv_16 sg13g2_buf_16 sg13g2_inv_8 sg13g2_buf_8
 # Bound the skew that the tree may spend on timing, inside the specification's 0.6 ns per partition.
 export CTS_MAX_SKEW = 0.4
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) $(CTS_TOOL_ARGS)
 # Repair timing only once the port budgets follow the built tree, in the hook.
 export SKIP_CTS_REPAIR_TIMING = 1
 export REGIONAL_CLOCK_GATE = u_gate.u_cell
+export PRE_CTS_TCL = $(COMMON_HOOKS)/clock_cells.tcl
 export POST_CTS_TCL = $(COMMON_HOOKS)/post_cts.tcl
 export CONSTRAINTS_FILE = $(SDC_FILE)
 # Keep 0.1 ns of hold in hand, which the SRAMs' address and data inputs need.

@@ -52,6 +52,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 puts "post-cts: constraints read again from $::env(CONSTRAINTS_FILE)"
 
+# Free the sizes that only the tree was barred from, for the repair of the data paths
+if {[info exists ::env(CLOCK_DONT_USE)] && $::env(CLOCK_DONT_USE) ne ""} {
+    unset_dont_use $::env(CLOCK_DONT_USE)
+}
+
 # Repair setup and hold
 repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -match_cell_footprint -verbose
 

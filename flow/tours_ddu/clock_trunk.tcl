@@ -149,3 +149,5 @@ set ::env(CLOCK_TREE_LEVELS) [lmap depth [lrange $depths 1 end] { lsort -unique 
 foreach depth $depths {
     puts "trunk: [llength [lsort -unique [dict get $levels $depth]]] clock nets behind $depth gates"
 }
+# Bar the largest cells from the trees that the flow's call and the hook build
+source $::env(CLOCK_CELLS_TCL)
