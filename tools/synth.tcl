@@ -53,7 +53,7 @@ read_sdc -read_dir /opt/signoff $root/constraints/$level.func.sdc
 # Build
 file mkdir $out_dir
 if {$mode eq "units"} {
-    synthesize
+    synthesize -effort high
     report_cell_usage > $out_dir/units.rpt
     report_design_area
     puts "synthesis: wrote $out_dir/units.rpt"
