@@ -10,8 +10,11 @@ clocks, resets and test ports on the south edge. The block has one supply
 the registers and the outcome of requests that meet are given in the interface
 document. This note covers what you need around the block.
 
-The figures in this note come from three sources, all of release 1.0 (run
-record "Release 1.0", commit 5d694c7). "Sign-off" means the sign-off command's
+The figures in this note come from three sources, all of release 1.1 (run
+record "Release 1.1", built from commit 648aa40). Release 1.1 has the ports,
+edges, outline and behaviour of release 1.0; the pins keep their edges and
+regions, but the pin placement put many at other positions along them (pin
+table), the clock insertion is longer and the power lower. "Sign-off" means the sign-off command's
 full runs of both levels, both ``SIGNOFF PASS``. "Clock report" means ``make
 clock-report`` run on the layouts, netlists and parasitics of those sign-off
 runs. "Views" means ``make views`` from the same layouts.
@@ -125,23 +128,23 @@ the middle of each line. Feed the ring at least at these points.
      - ``VDD``
      - ``VSS``
    * - Block power, 4 lanes and the top
-     - 80.22 mW (66.8 mA)
+     - 69.32 mW (57.8 mA)
      - return of the same current
    * - of which each lane
-     - 16.27 mW
+     - 15.01 mW
      -
    * - Drop in the top, ring to the lane pins and cells
-     - 0.163% (1.96 mV)
-     - 0.167% (2.00 mV)
+     - 0.145% (1.74 mV)
+     - 0.147% (1.76 mV)
    * - Drop in a lane, from its TopMetal1 pins
-     - 0.047% (0.56 mV)
-     - 0.088% (1.05 mV)
+     - 0.044% (0.53 mV)
+     - 0.108% (1.30 mV)
    * - Drop in the block, top and lane added
-     - 0.210% (2.52 mV)
-     - 0.254% (3.05 mV)
+     - 0.189% (2.27 mV)
+     - 0.255% (3.06 mV)
    * - Left to the chip, of the 3% limit
-     - 2.79% (33.5 mV)
-     - 2.75% (33.0 mV)
+     - 2.81% (33.7 mV)
+     - 2.75% (32.9 mV)
 
 The workload is the testbench's sustained run on all four lanes, with activity
 from a simulation without cell delays, so glitch power is left out. The 3%
@@ -174,34 +177,34 @@ each domain.
      - Fast max
    * - ``core_clk``
      - func
-     - 1.878
-     - 2.653
-     - 0.758
-     - 1.133
+     - 2.360
+     - 3.148
+     - 0.927
+     - 1.251
    * - ``apb_clk``
      - func
-     - 1.352
-     - 1.652
-     - 0.554
-     - 0.709
+     - 1.480
+     - 1.796
+     - 0.584
+     - 0.717
    * - ``out_clk``
      - func
-     - 1.035
-     - 1.150
-     - 0.417
-     - 0.496
+     - 1.470
+     - 1.688
+     - 0.536
+     - 0.641
    * - ``scan_clk``
      - shift
-     - 2.195
-     - 3.301
-     - 0.828
-     - 1.344
+     - 2.917
+     - 3.795
+     - 1.057
+     - 1.461
 
 Min is the earliest early (derated) arrival and max the latest late arrival,
 with 5% OCV. The ``core_clk`` minimum is at an SRAM clock pin, which the
 block's tree places ahead of the registers. Inside the block the four lane
-clock pins are reached at 0.815 to 0.820 ns (slow) and 0.348 to 0.350 ns
-(fast), a spread of 4 ps and 2 ps against the specification's 150 ps. The
+clock pins are reached at 0.808 to 0.815 ns (slow) and 0.343 to 0.347 ns
+(fast), a spread of 7 ps and 4 ps against the specification's 150 ps. The
 clock report gives insertion, skew and trunk balance by region at both corners.
 
 .. list-table:: ``core_clk`` by region (clock report, slow corner, ns)
@@ -212,21 +215,21 @@ clock report gives insertion, skew and trunk balance by region at both corners.
      - Insertion max
      - Register skew
    * - each lane
-     - 1.878 to 1.883
-     - 2.630 to 2.635
-     - 0.280
+     - 2.360 to 2.368
+     - 3.127 to 3.137
+     - 0.369
    * - solver, behind its gate
-     - 2.074
-     - 2.437
-     - 0.137
+     - 2.583
+     - 3.148
+     - 0.280
    * - rest of the top
-     - 2.253
-     - 2.653
-     - 0.156
+     - 2.577
+     - 3.066
+     - 0.207
    * - whole block
-     - 1.878
-     - 2.653
-     - 0.343
+     - 2.360
+     - 3.148
+     - 0.389
 
 
 Resets
@@ -367,7 +370,7 @@ What was checked
    * - Flat timing across both levels, both modes and corners
      -
      - passed
-     - ``make flat-timing``, run record "Release 1.0"
+     - ``make flat-timing``, run record "Release 1.1"
    * - Insertion, skew, trunk balance, gate enables, both corners
      - passed
      - passed
@@ -383,13 +386,13 @@ What was checked
        from their abstract
      - sign-off
    * - Static IR drop
-     - 0.088%
-     - 0.167%, from the ring
+     - 0.108%
+     - 0.147%, from the ring
      - sign-off
    * - Scan shift through every chain, final netlists
      - passed
      - passed
-     - run record "Release 1.0"
+     - run record "Release 1.1"
    * - Views and their constraints read alone
      - passed
      - passed

@@ -1,5 +1,74 @@
-Tours-DDU release 1.0
-=====================
+Tours-DDU release notes
+=======================
+
+Release 1.1
+-----------
+
+Release 1.1 has the function of release 1.0, bit for bit at the ports, in
+4.1% less standard-cell area and 13.6% less power on the workload. Its
+figures come from a clean checkout of commit 648aa40, built by ``make signoff``
+and judged by the sign-off command's full and release runs (run record
+"Release 1.1"); the area and power by unit and by class, and every trial, are in
+the run record "Area and power, release 1.0 against 1.1".
+
+What changed:
+
+- The solver's stage registers have local clock gates (26 gates, 848 flops),
+  so they see clock edges only in the cycles in which they load. The top's own
+  cells draw 9.26 mW instead of 15.14 mW.
+- Synthesis builds at high effort: 2.2% less synthesized area in the lane.
+- The clock trees use no cell above four times the unit drive and aim their
+  leaves at 0.16 ns of slew at the slow corner. The top's leaves were
+  ``sg13g2_inv_16`` before; its clock buffers take 19,966 um2 instead of
+  43,656 um2.
+- Tie cells are shared up to the fanout limit within 40 um: 537 a lane instead
+  of 1,303.
+- ``make cell-breakdown`` breaks each level's area and power down by unit and
+  by class, and runs among the own checks.
+
+.. list-table:: Release 1.0 against release 1.1
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - placed standard-cell area, all levels
+     - 2,339,736 um2
+     - 2,243,886 um2 (target at most 2,152,000: missed)
+   * - power on the workload
+     - 80.22 mW
+     - 69.32 mW (target at most 72.2: met)
+   * - utilization, all levels
+     - 57.36%
+     - 55.94% (target 56%)
+   * - setup slack, lane / top
+     - +0.372 / +0.269 ns
+     - +0.283 / +0.154 ns
+   * - hold slack, lane / top
+     - +0.050 / +0.075 ns
+     - +0.056 / +0.070 ns
+   * - core_clk insertion, slow / fast
+     - 2.653 / 1.133 ns
+     - 3.148 / 1.251 ns
+   * - static IR drop in the block, worst rail
+     - 0.254%
+     - 0.255%
+
+What the chip sees: the same ports, outline, registers and cycle behaviour,
+each pin on the same edge and in the same region. The pin placement put many
+pins at other positions along their edges (the pin table is written again from
+the release's LEF), the clock insertion is longer (integration notes, Clocks),
+and the views are new.
+
+Listed misses added in 1.1: the area target, 4.1% below release 1.0 where 8%
+was asked, after three attempts; flip-flops with their scan twins are 49.7% of
+the area. The misses of release 1.0 stand. The top's DRC with the kit's extra
+rules on the 1.1 layout: see the run record "Release 1.1". What was run and what was not is
+as for release 1.0 below, from a clean checkout of 648aa40, with the area and
+power breakdown added.
+
+Release 1.0
+-----------
 
 Release 1.0 is the four-lane polarization darkfield defect detector as one hard
 block, ``tours_ddu``, with four hardened ``ddu_lane`` partitions and 16 SRAM
@@ -8,7 +77,7 @@ built from a clean checkout by ``make signoff`` and judged by the sign-off
 command's full and release runs (run record "Release 1.0").
 
 Contents
---------
+~~~~~~~~
 
 You get the RTL and its testbench, the constraints of the functional and the
 shift mode, the synthesis, scan, floorplan, power-grid, clock-tree, routing and
@@ -20,7 +89,7 @@ every budget resolved to a number. The integration notes tell you how to place
 the block. Nothing built is in the repository.
 
 Changes since the first sign-off
---------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - A kept covariance entry in each lane. The entry that leaves the active
   register is loaded again in its wide form when its segment returns, which
@@ -38,7 +107,7 @@ Changes since the first sign-off
   corners.
 
 Figures
--------
+~~~~~~~
 
 .. list-table:: Release 1.0 against the specification's targets
    :header-rows: 1
@@ -76,7 +145,7 @@ The integration notes give the clock insertion for balancing at the chip, the
 power per rail and the share of the IR-drop limit left to the chip.
 
 Listed misses
--------------
+~~~~~~~~~~~~~
 
 - Covariance tracking with three segments in rotation in short runs misses 3%
   (4.61% at k = 12 with 10 counts of noise). The kept entry holds only the
@@ -91,7 +160,7 @@ Listed misses
   compare inverted), which no sequence at the ports can tell apart.
 
 What was run and what was not
------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Run, from a clean checkout of 5d694c7: the model tests, the testbench's twelve
 runs on the RTL and on both netlists of each level, coverage and mutants, both

@@ -818,7 +818,8 @@ of standard-cell power on the workload.
      - 17,548
      - 98.6%
 
-The figures are from ``make check-gated-share`` on the layouts of release 1.0.
+The figures are from ``make check-gated-share`` on the layouts of release 1.1,
+the same as on those of release 1.0.
 
 
 Resets
@@ -922,11 +923,16 @@ Floorplan
 ---------
 
 Utilization is the placed standard-cell area of all levels plus the 16 macros,
-over the top's core area, and it must be 56%. The outline is derived from the
-synthesized cell areas, with the scan flops added (14.5 um2 more a flop) and
-12% for the clock tree and repair. It was derived from the RTL at its freeze and
-is held since. The kept entry, added after the freeze, grows each lane's share
-of its own core from 61.5% to 63.2%.
+over the top's core area, and it must be 56%. The outline was first derived
+from the synthesized cell areas, with the scan flops added (14.5 um2 more a
+flop) and 12% for the clock tree and repair, at the RTL's freeze. Release 1.1
+derives it again from the placed areas of its own final layouts, without fill.
+The core that this gives, with the lanes of 161 rows and the channels and
+margins below, is the outline of release 1.0, which is therefore kept. At one
+utilization for the lanes and the east column the lanes would be 2,117.9 um
+wide and the column 418.4 um; the lanes keep their 2,126.40 um, 8.5 um (0.4%)
+more, so their outline and views stay as they were, at 61.9% of the lane's core
+against 58.3% in the column.
 
 .. list-table:: Outline
    :header-rows: 1
@@ -934,33 +940,36 @@ of its own core from 61.5% to 63.2%.
    * - Item
      - Derivation
      - Value
-   * - lane cells at the freeze
-     - (318,391 + 2,720 x 14.5) um2 x 1.12
-     - 400,771 um2
+   * - lane cells, release 1.1
+     - placed, without fill
+     - 405,798 um2 (787,778 um2 with the macros)
    * - lane macros
      - 3 x 702.83 x 136.97 um + 784.48 x 118.78 um
      - 381,980 um2
-   * - top cells
-     - (490,721 + 5,776 x 14.5) um2 x 1.12
-     - 643,410 um2
+   * - top cells, release 1.1
+     - placed, without fill
+     - 620,695 um2
    * - core
-     - (4 x 782,751 + 643,410) um2 / 0.56 = 6.74 mm2
-     - 2,596.32 x 2,596.86 um
+     - (4 x 787,778 + 620,695) um2 / 0.56 = 6.735 mm2
+     - 2,595.26 um square
    * - lane
-     - 161 rows, 2,215 pairs of sites
-     - 2,126.40 x 608.58 um (61.5% of its core)
+     - (2,595.26 - 2 x 20 - 3 x 40) um / 4 = 608.81 um: 161 rows, 2,215 pairs of sites
+     - 2,126.40 x 608.58 um (61.9% of its core)
+   * - core as placed
+     - 687 rows; 20 um margins, three channels of 39.90 um, the lanes
+     - 2,596.32 x 2,596.86 um
    * - east column
      - 2,596.32 - 20 - 2,126.40 - 40 um
      - 409.92 um wide
    * - die
      - core plus 35 um on each side for the supply ring
      - 2,666.40 x 2,664.90 um
-   * - lane cells with the kept entry
-     - (334,348 + 2,943 x 14.5) um2 x 1.12
-     - 422,264 um2 (804,244 um2 with the macros, 63.2% of the lane's core)
-   * - all levels with the kept entry
-     - (4 x 804,244 + 643,410) um2 / 6,742,280 um2
-     - 57.3%
+   * - all levels, release 1.1
+     - (4 x 787,778 + 620,695) um2 / 6,742,280 um2
+     - 55.94%
+   * - all levels, release 1.0
+     - (4 x 802,783 + 656,524) um2 / 6,742,280 um2
+     - 57.36%
 
 The four lanes are stacked from north (lane 0) to south (lane 3) along the west
 edge, with margins of about 20 um, plain channels of 95 tracks (39.90 um)

@@ -250,3 +250,53 @@ says otherwise. WNS and TNS are core_clk setup slack in ns.
      - 0 DRC markers
      - n/a
      - n/a
+   * - 2026-12-25-area-power-1.1, trial L12
+     - ddu_lane
+     - final layout; smaller tree cells, shared ties
+     - 0.000 (slack 0.457)
+     - 0.000
+     - 0.070
+     - n/a
+     - not run
+     - 26,405
+     - 412,201
+   * - 2026-12-25-area-power-1.1, trial L13
+     - ddu_lane
+     - final layout; L12 and synthesis at high effort
+     - 0.000 (slack 0.259)
+     - 0.000
+     - 0.078
+     - n/a
+     - not run
+     - 25,532
+     - 405,798
+   * - 2026-12-25-area-power-1.1, trial T7
+     - tours_ddu
+     - final layout with release 1.0's lane; smaller tree cells, shared ties
+     - 0.000 (slack 0.567)
+     - 0.000
+     - 0.088
+     - n/a
+     - not run
+     - 33,943
+     - 636,143
+   * - 2026-12-25-release-1.1 (648aa40)
+     - ddu_lane
+     - full sign-off, SIGNOFF PASS
+     - 0.000 (slack 0.283)
+     - 0.000
+     - 0.056
+     - as at global route
+     - 0 DRC markers
+     - 25,532
+     - 405,798
+   * - 2026-12-25-release-1.1 (648aa40)
+     - tours_ddu
+     - full sign-off, SIGNOFF PASS
+     - 0.000 (slack 0.154)
+     - 0.000
+     - 0.070
+     - as at global route
+     - 0 DRC markers
+     - 32,357
+     - 620,695

@@ -1,10 +1,9 @@
 # Floorplan and scan check of the placed lane
 
 # Targets
-# The specification's Floorplan section sizes the lane for 804,244 um2 of cells and macros, which
-# is 63.2% of its core (2116.80 by 601.02 um): the outline frozen with the RTL held 782,751 um2, and
-# the kept covariance entry added the rest.
-set utilization_target 63.2
+# The specification's Floorplan section derives the outline at release 1.1 from a lane of 787,778 um2
+# of placed cells and macros, which is 61.9% of its core (2116.80 by 601.02 um).
+set utilization_target 61.9
 set utilization_tolerance 3.0
 # Keep this much of the TopMetal1 corridor at mid-x clear of straps, room for the trunk and its spacing.
 set corridor_width 20.0

@@ -27,20 +27,19 @@ export CORNERS = slow fast
 export NUM_CORES ?= 4
 
 # Outline
-# Utilization counts the cells of all levels and the 16 macros over the top's core, and must be 56%.
-# Cell areas are the synthesized ones, plus the scan flops (14.5 um2 more a flop), plus 12% for the
-# clock tree and repair. Global placement alone adds 9 to 11% to that sum (port and long-net buffers,
-# the floorplan's timing repair), and the tree and the hold delay cells about 3% more, so 12% puts the
-# placed design about half a point under 56% and the finished one about as far over.
-#   lane  (318,391 + 2,720 x 14.5) x 1.12 = 400,771 um2, with 381,980 um2 of macros: 782,751 um2
-#   top   (490,721 + 5,776 x 14.5) x 1.12 = 643,410 um2
-#   all   4 x 782,751 + 643,410 = 3,774,414 um2, over 0.56: a core of 6.74 mm2, 2.596 mm square
+# Utilization counts the placed cells of all levels and the 16 macros over the top's core, and must be
+# 56%. The outline was derived at the RTL's freeze from the synthesized areas, with the scan flops and
+# 12% for the tree and repair, and derived again at release 1.1 from its placed areas (specification,
+# Floorplan):
+#   lane  405,798 um2 of cells, with 381,980 um2 of macros: 787,778 um2
+#   top   620,695 um2
+#   all   4 x 787,778 + 620,695 = 3,771,808 um2, over 0.56: a core of 6.735 mm2, 2.595 mm square
 # Down the core stand a 20 um margin, four lanes with three 40 um channels, and a 20 um margin, so a
-# lane is (2596 - 40 - 120) / 4 = 609 um high (161 rows, 608.58 um), and the core 687 rows. The lanes
+# lane is (2595 - 40 - 120) / 4 = 609 um high (161 rows, 608.58 um), and the core 687 rows. The lanes
 # sit on their pins' 0.42 um track grid, so the channels come out at 39.90 um and the margins at
 # 20.16 um north and 22.68 um south. Across stand a 20 um margin, the lane, a 40 um channel and the
-# top's column. With lanes and column at the same utilization (60.5%) the column is 409.92 um wide and
-# a lane 2126.40 um. The die adds 35 um on each side for the supply ring.
+# top's column: the lane keeps the 2126.40 um of release 1.0 and the column 409.92 um. The die adds
+# 35 um on each side for the supply ring.
 export DIE_AREA = 0 0 2666.40 2664.90
 export CORE_AREA = 35.04 34.02 2631.36 2630.88
 
