@@ -69,7 +69,10 @@ and from the release runs, which took 25 and 33 minutes::
     tours_ddu: PASS  record       38 of 38 items passed
                SIGNOFF PASS tours_ddu: 31 passed; not applicable: frozen, rebuilt, faults
 
-The top's DRC with the kit's extra rules (``make signoff-top-extra-rules``): started at 20:10 beside the top's full run; its verdict is added here when it ends.
+The top's DRC with the kit's extra rules (``make signoff-top-extra-rules``): passed, 0 markers::
+
+    PASS  drc          3 of 3 items passed, 7091 s
+    SIGNOFF PARTIAL tours_ddu (not signed off): 1 passed; not run: ...
 
 Own checks
 ----------

@@ -300,3 +300,13 @@ says otherwise. WNS and TNS are core_clk setup slack in ns.
      - 0 DRC markers
      - 32,357
      - 620,695
+   * - 2026-12-25-release-1.1 (648aa40)
+     - tours_ddu
+     - sign-off DRC with the kit's extra rules, 118 minutes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 DRC markers
+     - n/a
+     - n/a
