@@ -24,6 +24,12 @@ set_case_analysis 0 [get_ports scan_en]
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
+# Slew limits
+# Limit clock paths to 0.20 ns and data paths to 0.75 ns at every corner, so that the clock pins stay
+# under 150 ps at the typical corner (timing budgets, Slew limits).
+set_max_transition 0.75 [current_design]
+set_max_transition -clock_path 0.20 [get_clocks {core_clk apb_clk out_clk}]
+
 # Budgets against the mean register clock of each domain
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]

@@ -27,6 +27,29 @@ Clock          Period (ns)  Setup uncertainty    Hold      Modes
 In the lane's shift constraints the clock on the ``core_clk`` pin is named ``scan_clk``, because
 that pin carries the shift clock in this mode. Both modes derate cells and nets by 5% early and late.
 
+Slew limits
+-----------
+
+Every mode's constraints at both levels limit the transition on clock paths to 0.20 ns and on
+data paths to 0.75 ns (``set_max_transition``, on every clock with ``-clock_path``). The limits
+hold at every corner, and the slow corner binds.
+
+The clock-path limit comes from the sign-off limit of 150 ps at the registers' clock pins at the
+typical corner. The tree uses buffers, inverters, clock gates and muxes (``sg13g2_buf_1`` to
+``_4``, ``sg13g2_inv_1`` to ``_4``, ``sg13g2_lgcp_1``, ``sg13g2_slgcp_1``, ``sg13g2_mux2_1`` and
+``_2``). Across their transition tables, at input slews up to 0.25 ns and typical output slews of
+0.1 to 0.2 ns, the slow corner (1.08 V, 125 C) gives 1.35 to 1.65 times the typical corner's output
+slew, the least for the inverters and 1.50 or more for the rest. A pin that meets a slow-corner limit
+L is therefore at most L / 1.35 at the typical corner, so 150 ps x 1.35 = 202 ps, rounded down to
+0.20 ns, keeps every clock pin under 150 ps at the typical corner whichever cell drives it. The limit
+applies along the whole tree, from the clock ports through the trunk, the root muxes, the regional
+and local gates and the tree buffers to the flop, latch and SRAM clock pins.
+
+The data-path limit is a tenth of the shortest period (``core_clk``, 7.5 ns), 0.75 ns. The library
+is characterized for input transitions from 0.019 to 2.507 ns, so the limit lies well inside the
+tables and well below the library's own limit of 2.507 ns, which the stock flow would otherwise
+repair to.
+
 Lane budgets in the functional mode
 -----------------------------------
 
