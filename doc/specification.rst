@@ -999,6 +999,20 @@ the write-back, weight-write and candidate logic at the east end.
 Lane pins: ``det_*`` on the west edge, ``core_clk`` on the north edge at mid-x
 (the trunk corridor), and every other pin on the east edge.
 
+Lane port buffers
+   Every lane port but ``core_clk`` has one ``sg13g2_buf_2`` at its pin. An
+   input's pin reaches only that buffer (and its antenna diode), and an
+   output's pin is driven only by it, so the top sees one short wire and one
+   cell at every pin, and the lane's timing views start at the pin. The
+   buffer's centre must lie within 25 um of the pin's centre (Manhattan
+   distance), which the placed lane's floorplan check holds. The buffers are
+   placed before global placement on the free sites nearest their pins, and
+   no later step may move, resize or remove them or add a cell on their pin's
+   net. ``scan_mode`` and ``scan_en`` are buffered too, although each is held
+   constant within a mode. ``core_clk`` has no buffer, because it feeds the
+   clock tree, whose root the tree builder places. No lane output is held
+   constant, so none is left without a buffer.
+
 Power grid
    The lane grid uses Metal1 rails, horizontal Metal5 straps that also cross
    the macros' Metal4 supply pins, and vertical TopMetal1 straps that are the

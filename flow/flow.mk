@@ -208,8 +208,8 @@ $(LANE_PLACED_NETLIST): $(LANE_PLACED) flow/scripts/write_netlist.tcl
 include tools/equiv.mk
 
 # Floorplan and scan targets on the placed lane. The selftest writes a copy with a flipped macro, one
-# with a detector pin on the east edge and one with a lockup latch bypassed, and passes only when the
-# check fails on each for that fault.
+# with an output's buffer moved away from its pin, one with a detector pin on the east edge and one with
+# a lockup latch bypassed, and passes only when the check fails on each for that fault.
 .PHONY: check-floorplan-lane check-floorplan-selftest
 check-floorplan-lane: $(LANE_PLACED) flow/scripts/check_floorplan.tcl
 	$(call layout_make,ddu_lane) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_floorplan.tcl \
@@ -235,6 +235,7 @@ check-floorplan-selftest: $(LANE_PLACED) flow/scripts/check_floorplan.tcl flow/s
 	@$(call check_bad_floorplan,macro_flipped,orientation: .*north row is MX)
 	@$(call check_bad_floorplan,detector_pin_east,pins: det_valid .*not on the west edge)
 	@$(call check_bad_floorplan,lockup_bypassed,scan: chain .* without a lockup latch)
+	@$(call check_bad_floorplan,port_buffer_moved,ports: wt_ready has its buffer .* from its pin)
 	@status=0; $(call layout_make,ddu_lane) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_floorplan.tcl \
 	    RUN_LOG_NAME_STEM=selftest_density PLACE_DENSITY=0.40 > $(BAD_FLOORPLAN_DIR)/density.log 2>&1 \
 	    || status=$$?; grep '^check: FAIL' $(BAD_FLOORPLAN_DIR)/density.log; \

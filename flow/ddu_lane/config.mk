@@ -47,6 +47,12 @@ export PDN_TCL = $(LANE_FLOW)/pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.62
+# Buffer each port but the clock at its pin before global placement, in place of the flow's port buffers
+export DONT_BUFFER_PORTS = 1
+export PRE_GLOBAL_PLACE_TCL = $(COMMON_HOOKS)/port_buffers.tcl
+export PORT_INPUT_BUFFER = sg13g2_buf_2
+export PORT_OUTPUT_BUFFER = sg13g2_buf_2
+export PORT_BUFFER_SKIP = core_clk
 # Constant pins share tie cells, up to the fanout limit, within 40 um
 export POST_RESIZE_TCL = $(COMMON_HOOKS)/tie_merge.tcl
 export TIE_MAX_LOADS = 8

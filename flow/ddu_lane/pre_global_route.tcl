@@ -15,7 +15,11 @@ foreach bterm [$block getBTerms] {
     if {[llength [$net getITerms]] == 0} continue
     regsub -all {[^A-Za-z0-9]+} [$bterm getName] _ base
     set inst [odb::dbInst_create $block $pin_diode [string trimright $base _]_pin_diode]
+    # Lift the port buffers' hold on the net for the diode alone
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
     [$inst findITerm A] connect $net
+    $net setDoNotTouch $held
     set box [$bterm getBBox]
     $inst setLocation [$box xMin] [$box yMin]
     $inst setPlacementStatus PLACED

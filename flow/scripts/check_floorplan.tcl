@@ -303,6 +303,49 @@ if {[llength $failures] == $pin_failures} {
         [dict get $side_count east] others east, $supply_pins supply pin shapes on $supply_layer"
 }
 
+# Check the port buffers
+# Each signal port but the clock reaches one buffer and nothing else (its diode aside), whose centre lies
+# within the specification's bound of the pin's centre, Manhattan distance.
+set port_cell_bound 25.0
+set port_failures [llength $failures]
+set port_count 0
+set port_farthest 0.0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {[$bterm getSigType] in {POWER GROUND} || $name eq "core_clk"} continue
+    if {$net eq "NULL"} {
+        fail ports "$name is unconnected"
+        continue
+    }
+    set cells {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} { lappend cells $inst }
+    }
+    if {[llength $cells] != 1 || ![string match sg13g2_buf_* [[[lindex $cells 0] getMaster] getName]]} {
+        fail ports "$name reaches [llength $cells] cells, not one buffer"
+        continue
+    }
+    set inst [lindex $cells 0]
+    set pin [$bterm getBBox]
+    set box [$inst getBBox]
+    set distance [um [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - ([$pin xMin] + [$pin xMax]) / 2.0) \
+        + abs(([$box yMin] + [$box yMax]) / 2.0 - ([$pin yMin] + [$pin yMax]) / 2.0)}]]
+    if {$distance > $port_cell_bound} {
+        fail ports [format "%s has its buffer %s %.1f um from its pin, over %.1f um" $name [$inst getName] \
+            $distance $port_cell_bound]
+    }
+    set port_farthest [expr {max($port_farthest, $distance)}]
+    incr port_count
+}
+if {$port_count == 0} {
+    fail ports "no signal ports found"
+} elseif {[llength $failures] == $port_failures} {
+    pass ports [format "%d signal ports each reach one buffer, the farthest %.1f um from its pin, bound %.1f um" \
+        $port_count $port_farthest $port_cell_bound]
+}
+
 # Check the routing layers of the config
 if {$::env(MIN_ROUTING_LAYER) ne $expected_min_layer || $::env(MAX_ROUTING_LAYER) ne $expected_max_layer} {
     fail layers "the config routes on $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER)"

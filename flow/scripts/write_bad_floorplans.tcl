@@ -34,6 +34,21 @@ $macro setLocation [expr {[lindex [$macro getLocation] 0] + $x - [[$macro getBBo
     [expr {[lindex [$macro getLocation] 1] + $y - [[$macro getBBox] yMin]}]
 $macro setPlacementStatus FIRM
 
+# Move the buffer of one output 100 um into the core, away from its pin
+set port_net [[$block findBTerm wt_ready] getNet]
+set port_buffer ""
+foreach iterm [$port_net getITerms] {
+    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} { set port_buffer [$iterm getInst] }
+}
+if {$port_buffer eq ""} { error "bad floorplans: wt_ready has no buffer to move" }
+set port_location [$port_buffer getLocation]
+$port_buffer setPlacementStatus PLACED
+$port_buffer setLocation [expr {[lindex $port_location 0] - 100 * $dbu}] [lindex $port_location 1]
+write_db $out_dir/port_buffer_moved.odb
+puts "bad floorplans: [$port_buffer getName] moved 100 um from wt_ready in $out_dir/port_buffer_moved.odb"
+$port_buffer setLocation {*}$port_location
+$port_buffer setPlacementStatus FIRM
+
 # Move one detector pin to the east edge, halfway up
 set die [$block getDieArea]
 set east_x [expr {[$die xMax] / double($dbu)}]

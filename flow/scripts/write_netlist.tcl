@@ -15,6 +15,8 @@ set block [ord::get_db_block]
 set removed 0
 foreach bterm [$block getBTerms] {
     if {[string match {scan_out*} [$bterm getName]]} {
+        # Lift the port buffer's hold on the pin's net, in this copy only
+        if {[$bterm getNet] ne "NULL"} { [$bterm getNet] setDoNotTouch 0 }
         odb::dbBTerm_destroy $bterm
         incr removed
     }
