@@ -74,7 +74,7 @@ cts-lane: $(LANE_CTS)
 route-lane: $(LANE_ROUTED)
 final-lane: $(LANE_FINAL)
 
-$(LANE_CTS): $(LANE_PLACED) flow/scripts/post_cts.tcl flow/scripts/clock_arrival.tcl flow/scripts/clock_report.tcl \
+$(LANE_CTS): $(LANE_PLACED) flow/scripts/post_cts.tcl flow/scripts/clock_slew_repair.tcl flow/scripts/clock_arrival.tcl flow/scripts/clock_report.tcl \
     tools/clock_balance.tcl tools/tools.mk flow/ddu_lane/config.mk
 	rm -f $(LANE_RESULTS)/3_4_* $(LANE_RESULTS)/3_5_* $(LANE_RESULTS)/3_place.* $(LANE_RESULTS)/[456]_*
 	$(call layout_make,ddu_lane) $(call lane_given) $@
@@ -100,7 +100,7 @@ TOP_ROUTED := $(TOP_RESULTS)/5_route.odb
 TOP_FINAL := $(TOP_RESULTS)/6_final.gds
 top_given = SYNTH_NETLIST_FILES=$(TOP_NETLIST) \
     $(foreach file,1_2_yosys.v 1_2_yosys.sdc 3_3_place_gp.odb $(1),-o $(TOP_RESULTS)/$(file))
-TOP_CTS_SCRIPTS := flow/scripts/post_cts.tcl flow/scripts/clock_arrival.tcl flow/scripts/clock_report.tcl \
+TOP_CTS_SCRIPTS := flow/scripts/post_cts.tcl flow/scripts/clock_slew_repair.tcl flow/scripts/clock_arrival.tcl flow/scripts/clock_report.tcl \
     flow/tours_ddu/clock_trunk.tcl flow/tours_ddu/trunk_balance.tcl tools/clock_balance.tcl tools/trunk_routing.tcl
 
 .PHONY: cts-top route-top final-top

@@ -73,6 +73,11 @@ export CTS_MAX_SLEW = 0.16
 export CLOCK_DONT_USE = sg13g2_inv_16 sg13g2_buf_16 sg13g2_inv_8 sg13g2_buf_8
 # Bound the skew that the tree may spend on timing, inside the specification's 0.6 ns per partition.
 export CTS_MAX_SKEW = 0.4
+# Size the tree's cells up until every clock net is under 0.14 ns at placement, below the constraints'
+# clock-path limit of 0.20 ns, which routing would otherwise break.
+export CLOCK_SLEW_REPAIR_TCL = $(COMMON_HOOKS)/clock_slew_repair.tcl
+export CLOCK_SLEW_AIM = 0.14
+export CLOCK_SLEW_BUFFER = sg13g2_buf_4
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) $(CTS_TOOL_ARGS)
 # Repair timing only once the port budgets follow the built tree, in the hook.
 export SKIP_CTS_REPAIR_TIMING = 1

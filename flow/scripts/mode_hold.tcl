@@ -14,6 +14,11 @@ read_sdc $::env(HOLD_MODE_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 puts "mode hold: $stage with $::env(HOLD_MODE_SDC)"
+
+# Repair the slews of this mode's clocks too, where the level asks for it
+if {[info exists ::env(CLOCK_SLEW_REPAIR_TCL)]} {
+    source $::env(CLOCK_SLEW_REPAIR_TCL)
+}
 report_worst_slack -min -digits 3
 report_tns -min -digits 3
 

@@ -37,7 +37,16 @@ $gate_clock disconnect
 $gate_clock connect $net
 puts "post-cts: [$gate getName] clocked from the port net [$net getName]"
 estimate_parasitics -placement
+
+# Repair the tree's slews where the level asks for it, even the tree out, and repair what that undid
+set slew_repair [expr {[info exists ::env(CLOCK_SLEW_REPAIR_TCL)] ? $::env(CLOCK_SLEW_REPAIR_TCL) : ""}]
+if {$slew_repair ne ""} {
+    source $slew_repair
+}
 source $::env(CLOCK_BALANCE_TCL)
+if {$slew_repair ne ""} {
+    source $slew_repair
+}
 
 # Balance the trunk's branches, where the level has a trunk
 if {[info exists ::env(CLOCK_TRUNK_BALANCE_TCL)]} {

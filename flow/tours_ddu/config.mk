@@ -79,6 +79,12 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_MAX_SLEW = 0.16
 export CLOCK_DONT_USE = sg13g2_inv_16 sg13g2_buf_16 sg13g2_inv_8 sg13g2_buf_8
 export CTS_MAX_SKEW = 0.4
+# Size the tree's cells up until every clock net is under 0.12 ns at placement, below the constraints'
+# clock-path limit of 0.20 ns. The column's long root net gained 0.06 ns more than the lanes' nets
+# between placement and extraction, so the top aims lower than the lane.
+export CLOCK_SLEW_REPAIR_TCL = $(COMMON_HOOKS)/clock_slew_repair.tcl
+export CLOCK_SLEW_AIM = 0.12
+export CLOCK_SLEW_BUFFER = sg13g2_buf_4
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) $(CTS_TOOL_ARGS)
 # Repair timing only once the port budgets follow the built tree, in the hook.
 export SKIP_CTS_REPAIR_TIMING = 1
