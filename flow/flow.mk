@@ -289,4 +289,5 @@ include tools/sim.mk
 include flow/views.mk
 include flow/checks_layout.mk
 include flow/checks_timing.mk
+include flow/clock_slew.mk
 include flow/breakdown.mk
