@@ -135,6 +135,13 @@ $(TOP_FINAL): $(TOP_ROUTED) flow/scripts/final_slack.tcl
 	    RUN_LOG_NAME_STEM=6_final_clock CLOCK_STAGE=6_final CLOCK_SPEF=$(TOP_RESULTS)/6_final.spef
 	$(call layout_make,tours_ddu) elapsed
 
+# Sources of the lane's register skew on its final layout, for the run records
+.PHONY: skew-sources-lane
+skew-sources-lane: flow/scripts/skew_sources.tcl
+	@test -f $(LANE_RESULTS)/6_final.odb || { echo "FAIL $@: $(LANE_RESULTS)/6_final.odb is missing"; exit 1; }
+	$(call layout_make,ddu_lane) run RUN_SCRIPT=$(CURDIR)/flow/scripts/skew_sources.tcl \
+	    RUN_LOG_NAME_STEM=6_final_skew_sources CLOCK_STAGE=6_final CLOCK_SPEF=$(LANE_RESULTS)/6_final.spef
+
 # Lane abstract from its routed database: the LEF, and a timing view for each corner written in a
 # session of its own, so that the fast view keeps the fast clock-to-output times. The views carry the
 # lane's built tree and extracted parasitics. The pins' gate and diffusion areas are then written into
