@@ -5,7 +5,9 @@ include tools/tools.mk
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD := $(CURDIR)/build/flow
 FLOW_RTL := $(sort $(wildcard rtl/*.v))
-PLACE_SCRIPTS := $(addprefix flow/scripts/,tracks.tcl fastroute.tcl scan_swap.tcl scan_stitch.tcl place_report.tcl draw.tcl)
+PLACE_SCRIPTS := $(addprefix flow/scripts/,tracks.tcl fastroute.tcl scan_swap.tcl scan_stitch.tcl port_buffers.tcl \
+    place_report.tcl draw.tcl)
+RESIZE_SCRIPTS := flow/scripts/tie_merge.tcl
 VIEWER_EXE ?= openroad
 
 # The layout flow of one level, writing under build/flow/LEVEL
@@ -74,14 +76,15 @@ cts-lane: $(LANE_CTS)
 route-lane: $(LANE_ROUTED)
 final-lane: $(LANE_FINAL)
 
-$(LANE_CTS): $(LANE_PLACED) flow/scripts/post_cts.tcl flow/scripts/clock_slew_repair.tcl flow/scripts/clock_arrival.tcl flow/scripts/clock_report.tcl \
+$(LANE_CTS): $(LANE_PLACED) $(RESIZE_SCRIPTS) flow/scripts/post_cts.tcl flow/scripts/clock_slew_repair.tcl \
+    flow/scripts/macro_clock_trim.tcl flow/scripts/clock_arrival.tcl flow/scripts/clock_report.tcl \
     tools/clock_balance.tcl tools/tools.mk flow/ddu_lane/config.mk
 	rm -f $(LANE_RESULTS)/3_4_* $(LANE_RESULTS)/3_5_* $(LANE_RESULTS)/3_place.* $(LANE_RESULTS)/[456]_*
 	$(call layout_make,ddu_lane) $(call lane_given) $@
 	$(call layout_make,ddu_lane) run RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_report.tcl \
 	    RUN_LOG_NAME_STEM=4_cts_clock CLOCK_STAGE=4_cts
 
-$(LANE_ROUTED): $(LANE_CTS)
+$(LANE_ROUTED): $(LANE_CTS) flow/scripts/case_net_repair.tcl
 	rm -f $(LANE_RESULTS)/[56]_*
 	$(call layout_make,ddu_lane) $(call lane_given,4_cts.odb 4_cts.sdc) $@ $(LANE_RESULTS)/5_route.sdc
 
@@ -100,7 +103,7 @@ TOP_ROUTED := $(TOP_RESULTS)/5_route.odb
 TOP_FINAL := $(TOP_RESULTS)/6_final.gds
 top_given = SYNTH_NETLIST_FILES=$(TOP_NETLIST) \
     $(foreach file,1_2_yosys.v 1_2_yosys.sdc 3_3_place_gp.odb $(1),-o $(TOP_RESULTS)/$(file))
-TOP_CTS_SCRIPTS := flow/scripts/post_cts.tcl flow/scripts/clock_slew_repair.tcl flow/scripts/clock_arrival.tcl flow/scripts/clock_report.tcl \
+TOP_CTS_SCRIPTS := $(RESIZE_SCRIPTS) flow/scripts/post_cts.tcl flow/scripts/clock_slew_repair.tcl flow/scripts/clock_arrival.tcl flow/scripts/clock_report.tcl \
     flow/tours_ddu/clock_trunk.tcl flow/tours_ddu/trunk_balance.tcl tools/clock_balance.tcl tools/trunk_routing.tcl
 
 .PHONY: cts-top route-top final-top
@@ -118,7 +121,7 @@ $(TOP_CTS): $(TOP_PLACED) $(TOP_CTS_SCRIPTS) flow/scripts/mode_hold.tcl constrai
 	$(call layout_make,tours_ddu) run RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_report.tcl \
 	    RUN_LOG_NAME_STEM=4_cts_clock CLOCK_STAGE=4_cts
 
-$(TOP_ROUTED): $(TOP_CTS) flow/tours_ddu/pre_global_route.tcl flow/scripts/mode_hold_routed.tcl tools/routed_hold.tcl \
+$(TOP_ROUTED): $(TOP_CTS) flow/tours_ddu/pre_global_route.tcl flow/scripts/case_net_repair.tcl flow/scripts/mode_hold_routed.tcl tools/routed_hold.tcl \
     constraints/tours_ddu.func.sdc
 	rm -f $(TOP_RESULTS)/[56]_*
 	$(call layout_make,tours_ddu) $(call top_given,4_cts.odb 4_cts.sdc) $(TOP_RESULTS)/5_2_route.odb

@@ -78,6 +78,10 @@ export CTS_MAX_SKEW = 0.4
 export CLOCK_SLEW_REPAIR_TCL = $(COMMON_HOOKS)/clock_slew_repair.tcl
 export CLOCK_SLEW_AIM = 0.14
 export CLOCK_SLEW_BUFFER = sg13g2_buf_4
+# Keep the SRAM clock pins at most 0.5 ns ahead of the latest register, inside the 0.6 ns skew limit.
+export MACRO_CLOCK_TRIM_TCL = $(COMMON_HOOKS)/macro_clock_trim.tcl
+export MACRO_CLOCK_LEAD = 0.5
+export MACRO_CLOCK_BUFFER = sg13g2_buf_2
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) $(CTS_TOOL_ARGS)
 # Repair timing only once the port budgets follow the built tree, in the hook.
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -89,6 +93,11 @@ export CONSTRAINTS_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.1
 
 # Routing
+# Repair the nets that the mode ports hold constant once more after global routing
+export POST_GLOBAL_ROUTE_TCL = $(COMMON_HOOKS)/case_net_repair.tcl
+export CASE_REPAIR_PORTS = scan_mode scan_en
+export CASE_REPAIR_SLEW_MARGIN = 40
+export CASE_REPAIR_WIRE_UM = 300
 export PRE_GLOBAL_ROUTE_TCL = $(LANE_FLOW)/pre_global_route.tcl
 
 # Finishing

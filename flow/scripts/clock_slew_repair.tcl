@@ -1,10 +1,10 @@
 # Clock slew repair
 
 # Size up each tree cell whose net is slower than the aim, at the slowest corner, anywhere on the net.
-# A gate, a mux or a cell of the largest size gets a buffer halfway to its loads. The tree builder aims
-# only at the register pins, so the upper levels and the nets behind the gates are left to this step.
-# The aim stays under the constraints' clock-path limit, since routing adds to the slews that placement
-# estimates. The top's trunk is left as built.
+# A gate or mux gets a buffer halfway to the middle of its loads, and a cell of the largest size one
+# halfway to its slowest load. The tree builder aims only at the register pins, so the upper levels
+# and the nets behind the gates are left to this step. The aim stays under the constraints' clock-path
+# limit, since routing adds to the slews that placement estimates. The top's trunk is left as built.
 set slew_aim $::env(CLOCK_SLEW_AIM)
 set slew_buffer $::env(CLOCK_SLEW_BUFFER)
 set ::clock_slew_ladders {
@@ -34,7 +34,7 @@ proc net_slew {pin} {
 }
 
 set_propagated_clock [all_clocks]
-for {set round 1} {$round <= 8} {incr round} {
+for {set round 1} {$round <= 12} {incr round} {
     estimate_parasitics -placement
     set sized 0
     set buffered 0
@@ -61,22 +61,37 @@ for {set round 1} {$round <= 8} {incr round} {
             $inst swapMaster [[ord::get_db] findMaster $larger]
             incr sized
         } else {
-            # Split the net halfway between the cell and the middle of its loads
+            # Buffer all loads of a gate or mux halfway to their middle, and split the slowest load off
+            # a cell of the largest size, halfway from it
+            set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+            if {[llength $loads] == 0} continue
             set dbu [$block getDbUnitsPerMicron]
+            set from [$inst getBBox]
+            if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+                set slowest [lindex $loads 0]
+                foreach load $loads {
+                    if {[get_property $load slew_max] > [get_property $slowest slew_max]} { set slowest $load }
+                }
+                set targets [list $slowest]
+            } else {
+                set targets $loads
+            }
             set xs {}
             set ys {}
-            foreach load [[$output getNet] getITerms] {
-                if {![$load isInputSignal]} continue
-                set box [[$load getInst] getBBox]
+            foreach load $targets {
+                set box [[[$block findITerm [get_full_name $load]] getInst] getBBox]
                 lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
                 lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0}]
             }
-            if {[llength $xs] == 0} continue
-            set box [$inst getBBox]
-            set x [expr {(([$box xMin] + [$box xMax]) / 2.0 + [tcl::mathop::+ {*}$xs] / [llength $xs]) / 2.0 / $dbu}]
-            set y [expr {(([$box yMin] + [$box yMax]) / 2.0 + [tcl::mathop::+ {*}$ys] / [llength $ys]) / 2.0 / $dbu}]
-            insert_buffer -buffer_cell $slew_buffer -net [[$output getNet] getName] -buffer_name clock_slew \
-                -net_name clock_slew -location [list $x $y]
+            set x [expr {(([$from xMin] + [$from xMax]) / 2.0 + [tcl::mathop::+ {*}$xs] / [llength $xs]) / 2.0 / $dbu}]
+            set y [expr {(([$from yMin] + [$from yMax]) / 2.0 + [tcl::mathop::+ {*}$ys] / [llength $ys]) / 2.0 / $dbu}]
+            if {[llength $targets] == 1} {
+                insert_buffer -buffer_cell $slew_buffer -load_pins $targets -buffer_name clock_slew \
+                    -net_name clock_slew -location [list $x $y]
+            } else {
+                insert_buffer -buffer_cell $slew_buffer -net [[$output getNet] getName] -buffer_name clock_slew \
+                    -net_name clock_slew -location [list $x $y]
+            }
             incr buffered
         }
     }

@@ -48,6 +48,11 @@ if {$slew_repair ne ""} {
     source $slew_repair
 }
 
+# Bring the macro clock pins within the skew limit, where the level asks for it
+if {[info exists ::env(MACRO_CLOCK_TRIM_TCL)]} {
+    source $::env(MACRO_CLOCK_TRIM_TCL)
+}
+
 # Balance the trunk's branches, where the level has a trunk
 if {[info exists ::env(CLOCK_TRUNK_BALANCE_TCL)]} {
     source $::env(CLOCK_TRUNK_BALANCE_TCL)

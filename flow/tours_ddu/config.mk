@@ -106,6 +106,11 @@ export ROUTED_HOLD_MARGIN = 0.03
 export ROUTED_SETUP_MARGIN = 0.2
 
 # Routing
+# Repair the nets that the mode ports hold constant once more after global routing
+export POST_GLOBAL_ROUTE_TCL = $(COMMON_HOOKS)/case_net_repair.tcl
+export CASE_REPAIR_PORTS = scan_mode scan_en
+export CASE_REPAIR_SLEW_MARGIN = 40
+export CASE_REPAIR_WIRE_UM = 300
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
 
 # Finishing
