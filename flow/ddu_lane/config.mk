@@ -73,10 +73,11 @@ export CTS_MAX_SLEW = 0.16
 export CLOCK_DONT_USE = sg13g2_inv_16 sg13g2_buf_16 sg13g2_inv_8 sg13g2_buf_8
 # Bound the skew that the tree may spend on timing, inside the specification's 0.6 ns per partition.
 export CTS_MAX_SKEW = 0.4
-# Size the tree's cells up until every clock net is under 0.14 ns at placement, below the constraints'
-# clock-path limit of 0.20 ns, which routing would otherwise break.
+# Size the tree's cells up until every clock net is under 0.12 ns at placement, below the constraints'
+# clock-path limit of 0.20 ns. Extraction gave a leaf net 1.6 times the slew that placement estimated
+# (0.129 to 0.203 ns), so an aim of 0.14 ns left four pins over the limit.
 export CLOCK_SLEW_REPAIR_TCL = $(COMMON_HOOKS)/clock_slew_repair.tcl
-export CLOCK_SLEW_AIM = 0.14
+export CLOCK_SLEW_AIM = 0.12
 export CLOCK_SLEW_BUFFER = sg13g2_buf_4
 # Keep the SRAM clock pins at most 0.5 ns ahead of the latest register, inside the 0.6 ns skew limit.
 export MACRO_CLOCK_TRIM_TCL = $(COMMON_HOOKS)/macro_clock_trim.tcl
