@@ -12,8 +12,11 @@ By class: every placed standard cell of the final layout (FINAL.def), by what it
 
   flip-flops        registers, lockup latches and synchronizers (the scan flop as placed)
   clock gates       regional and local integrated clock gates
-  clock buffers     buffers, inverters and muxes whose output drives a clock net (USE CLOCK)
-  repair buffers    buffers and inverters that synthesis did not write and that drive data nets
+  clock buffers     buffers, inverters and muxes whose output drives a clock net (USE CLOCK), and the
+                    buffers that the clock slew repair and the macro clock trim put in
+  port buffers      buffers at the level's ports: the lane's port_* buffers, the flow's input and output
+                    buffers and the top's script-placed *_port_buffer cells
+  repair buffers    other buffers and inverters that synthesis did not write and that drive data nets
   hold cells        delay cells, and cells named as hold buffers
   antenna diodes    antenna diode cells
   tie cells         tie-high and tie-low cells
@@ -45,7 +48,10 @@ DELAY = re.compile(r"^sg13g2_dlygate")
 ANTENNA = re.compile(r"^sg13g2_antenna")
 TIE = re.compile(r"^sg13g2_tie(hi|lo)$")
 
-CLASSES = ["flip-flops", "clock gates", "clock buffers", "repair buffers", "hold cells",
+CLOCK_NAMES = re.compile(r"^(clock_slew|macro_clock)\d*$")
+PORT_NAMES = re.compile(r"^(port_.*|input\d+|output\d+|.*_port_buffer)$")
+
+CLASSES = ["flip-flops", "clock gates", "clock buffers", "port buffers", "repair buffers", "hold cells",
            "antenna diodes", "tie cells", "other logic"]
 
 
@@ -233,8 +239,10 @@ def classify(name, cell, synth, clock_drivers):
         return "clock gates"
     if FLOP.match(cell):
         return "flip-flops"
-    if name in clock_drivers and CLOCKCELL.match(cell):
+    if (name in clock_drivers or CLOCK_NAMES.match(name)) and CLOCKCELL.match(cell):
         return "clock buffers"
+    if BUFINV.match(cell) and PORT_NAMES.match(name) and name not in synth:
+        return "port buffers"
     if DELAY.match(cell) or name.startswith("hold"):
         return "hold cells"
     if BUFINV.match(cell) and name not in synth:
