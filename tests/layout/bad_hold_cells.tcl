@@ -13,8 +13,13 @@ foreach inst [$block getInsts] {
     odb::dbInst_destroy $inst
     if {$input_net ne "NULL" && $output_net ne "NULL"} {
         foreach iterm [$output_net getITerms] {
+            # Lift a port buffer's hold on its pins, in this copy only
+            set load [$iterm getInst]
+            set held [$load isDoNotTouch]
+            $load setDoNotTouch 0
             $iterm disconnect
             $iterm connect $input_net
+            $load setDoNotTouch $held
         }
     }
     incr removed
