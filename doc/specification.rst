@@ -932,7 +932,8 @@ margins below, is the outline of release 1.0, which is therefore kept. At one
 utilization for the lanes and the east column the lanes would be 2,117.9 um
 wide and the column 418.4 um; the lanes keep their 2,126.40 um, 8.5 um (0.4%)
 more, so their outline and views stay as they were, at 61.9% of the lane's core
-against 58.3% in the column.
+against 58.3% in the column. Release 1.2 keeps the outline; its port buffers
+and slew repairs bring all levels to 57.00%, within the target's tolerance.
 
 .. list-table:: Outline
    :header-rows: 1
@@ -970,6 +971,9 @@ against 58.3% in the column.
    * - all levels, release 1.0
      - (4 x 802,783 + 656,524) um2 / 6,742,280 um2
      - 57.36%
+   * - all levels, release 1.2
+     - (4 x 801,292 + 637,658) um2 / 6,742,280 um2
+     - 57.00%
 
 The four lanes are stacked from north (lane 0) to south (lane 3) along the west
 edge, with margins of about 20 um, plain channels of 95 tracks (39.90 um)
@@ -1104,6 +1108,16 @@ register is an ordinary register-to-register path.
      - 5.1 ns or less (1.8 + 2.6 = 4.4 ns leaves 0.7 ns)
    * - ``apb_clk`` and ``out_clk``
      - insertion 2.7 ns or less, skew 0.5 ns or less
+
+Every pin of every clock tree, from the clock ports through the trunk, the root
+muxes, the gates and the tree buffers to the flop, latch and SRAM clock pins,
+must stay within a transition of 0.20 ns at every corner in both modes, and
+every data pin within 0.75 ns. Both limits are derived in "Timing budgets",
+section "Slew limits". The tree's cells are sized up after the tree is built
+until every clock net is under 0.12 ns on the placement's estimate, and a gate
+or mux that has no larger size gets a buffer halfway to its loads. The SRAM
+clock pins may lead the latest register of their lane by at most 0.5 ns on that
+estimate, and a buffer goes in front of each one that leads by more.
 
 
 Timing budgets

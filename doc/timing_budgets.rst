@@ -76,7 +76,16 @@ The numbers follow from where the logic sits:
   the capture registers sit beside the east-edge pins, which need far less than their 3.275 ns.
 - The lane's outputs feed the write-back queues, the candidate FIFOs and the weight-write
   arbitration in the top's column, which compare and merge before their registers. The top gets
-  5.0 ns of the period, and the lane 2.275 ns for clock-to-output and the wire to its east edge.
+  5.0 ns of the period, and the lane 2.275 ns for clock-to-output, the wire to its east edge and the
+  buffer at the pin.
+
+Every lane port but ``core_clk`` has its own buffer at the pin (specification, Floorplan), so each
+budget at the lane's edge starts or ends at that buffer, and the top's side of every interface sees
+one short wire and one cell behind the lane's pin. The buffers take 0.13 to 0.32 ns at the slow
+corner, inside the lane's share. On the release 1.2 lane (flow's final extraction, slow corner, run
+record "Release 1.2") the worst output, ``wb_cov[94]``, keeps 0.230 ns of its 2.275 ns in hand, the
+worst detector input 2.387 ns of its 3.575 ns, and the worst weight-write or configuration input
+1.323 ns of its 3.275 ns. The shares stay as they were, because the buffers fit inside them.
 
 Any difference between a lane's mean clock arrival and the top's comes out of these shares. The
 clock plan keeps it under the block skew limit of 0.8 ns, which the top's share of each interface

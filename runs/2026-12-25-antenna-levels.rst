@@ -70,9 +70,42 @@ from +0.549 to +0.485 ns, hold at the fast corner from +0.098 to +0.101 ns (flow
 These runs used the netlists of the signed-off design and a build folder of their own; the sign-off
 command did not run on them.
 
+Buffers at the lane pins
+------------------------
+
+The run above found 32 lane outputs that join their drivers only on Metal4 or Metal5. The abstract
+of release 1.1 gives the driver's diffusion of 149 outputs on Metal3, of 17 on Metal4 and of 8 on
+Metal5, and the top's repair of that release put diodes on 8 nets that lane outputs drive. Release 1.2 puts one buffer at every lane port but the clock, 5.8 to 17.1 um from its
+pin (specification, Floorplan), and counts from its ``6_final.odb`` files (run record "Release
+1.2"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Diodes in each lane
+     - Diodes at the top
+     - On nets that lane outputs drive
+     - Outputs with the driver's diffusion on Metal3
+   * - release 1.1
+     - 196 at the pins and 10 repair
+     - 13 repair
+     - 8
+     - 149 of 174
+   * - release 1.2
+     - 196 at the pins and 1 repair
+     - 4 repair
+     - 2
+     - 174 of 174
+
+Every output now reaches its driver on the pin's layer, and the sign-off antenna check and the pin
+antenna check pass at both levels. Two diodes remain on nets that a lane output drives, both from
+lane 2 (``cand_data[11]`` and ``cand_data[12]``), beside top inverters 315 and 361 um from the
+lane's pins, one of them 144 um from its gate. The top's own wire to those gates is long enough for
+its repair to want a diode although the lane's buffer stands at the pin; the strict deck was not
+run on release 1.2.
+
 Open
 ----
 
-32 lane outputs reach their driver only on Metal4 or Metal5, so the driver's diffusion counts from
-that layer. The top's repair covers the gates that they drive (one diode in the final layout, 438 um
-from its gate). An output buffer at each lane pin would remove that at its cause and was not done.
+The two diodes above. The strict deck of this record was run on release 1.0's layouts only.
