@@ -310,3 +310,83 @@ says otherwise. WNS and TNS are core_clk setup slack in ns.
      - 0 DRC markers
      - n/a
      - n/a
+   * - 2026-12-26-release-1.2, attempt: no repair kept from timing-driven placement
+     - ddu_lane
+     - final layout, flow's report; port buffers and slew limits, before the clock slew repair
+     - 0.000 (slack 0.270)
+     - 0.000
+     - 0.041
+     - n/a
+     - not run
+     - n/a
+     - 417,136
+   * - 2026-12-26-release-1.2, attempt: placement not timing-driven
+     - ddu_lane
+     - final layout, flow's report; same baseline
+     - 0.000 (slack 0.231)
+     - 0.000
+     - 0.071
+     - n/a
+     - not run
+     - n/a
+     - 421,489
+   * - 2026-12-26-release-1.2, attempt: placement density 0.70
+     - ddu_lane
+     - final layout, flow's report; clock slew aim 0.14 ns
+     - 0.000 (slack 0.219)
+     - 0.000
+     - 0.077
+     - n/a
+     - not run
+     - n/a
+     - 416,868
+   * - 2026-12-26-release-1.2, attempt: clock slew aim 0.14 ns
+     - ddu_lane
+     - final layout and sign-off power alone; 15.591 mW; 4 clock pins at 0.203 ns
+     - 0.000 (slack 0.076)
+     - 0.000
+     - 0.085
+     - n/a
+     - not run
+     - n/a
+     - n/a
+   * - 2026-12-26-release-1.2, attempt: clock slew aim 0.13 ns
+     - ddu_lane
+     - final layout and sign-off power alone; 15.662 mW; clock pins within 0.165 ns
+     - 0.000 (slack 0.268)
+     - 0.000
+     - 0.089
+     - n/a
+     - not run
+     - n/a
+     - n/a
+   * - 2026-12-26-release-1.2, attempt: tree leaves aimed at 0.18 ns
+     - ddu_lane
+     - final layout and sign-off power alone; 15.515 mW; clock pin net at 0.288 ns
+     - 0.000 (slack 0.062)
+     - 0.000
+     - 0.071
+     - n/a
+     - not run
+     - n/a
+     - n/a
+   * - 2026-12-26-release-1.2 (f2a9d36)
+     - ddu_lane
+     - full sign-off, SIGNOFF PASS
+     - 0.000 (slack 0.076)
+     - 0.000
+     - 0.054
+     - as at global route
+     - 0 DRC markers
+     - 26,800
+     - 419,311
+   * - 2026-12-26-release-1.2 (f2a9d36)
+     - tours_ddu
+     - full sign-off, SIGNOFF PASS
+     - 0.000 (slack 0.079)
+     - 0.000
+     - 0.060
+     - as at global route
+     - 0 DRC markers
+     - 34,133
+     - 637,658
