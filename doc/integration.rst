@@ -10,14 +10,15 @@ clocks, resets and test ports on the south edge. The block has one supply
 the registers and the outcome of requests that meet are given in the interface
 document. This note covers what you need around the block.
 
-The figures in this note come from three sources, all of release 1.1 (run
-record "Release 1.1", built from commit 648aa40). Release 1.1 has the ports,
-edges, outline and behaviour of release 1.0; the pins keep their edges and
-regions, but the pin placement put many at other positions along them (pin
-table), the clock insertion is longer and the power lower. "Sign-off" means the sign-off command's
-full runs of both levels, both ``SIGNOFF PASS``. "Clock report" means ``make
-clock-report`` run on the layouts, netlists and parasitics of those sign-off
-runs. "Views" means ``make views`` from the same layouts.
+The figures in this note come from four sources, all of release 1.2 (run
+record "Release 1.2", built from commit f2a9d36). Release 1.2 has the ports,
+edges, outline and behaviour of releases 1.0 and 1.1; the pins keep their edges
+and regions, but the pin placement put many at other positions along them (pin
+table), the clock insertion is shorter and the power higher than in release
+1.1. "Sign-off" means the sign-off command's full runs of both levels, both
+``SIGNOFF PASS``. "Clock report" means ``make clock-report`` and "clock slew
+check" ``make clock-slew``, each run on the layouts, netlists and parasitics of
+those sign-off runs. "Views" means ``make views`` from the same layouts.
 
 
 Views
@@ -128,23 +129,23 @@ the middle of each line. Feed the ring at least at these points.
      - ``VDD``
      - ``VSS``
    * - Block power, 4 lanes and the top
-     - 69.32 mW (57.8 mA)
+     - 73.15 mW (61.0 mA)
      - return of the same current
    * - of which each lane
-     - 15.01 mW
+     - 15.87 mW
      -
    * - Drop in the top, ring to the lane pins and cells
-     - 0.145% (1.74 mV)
-     - 0.147% (1.76 mV)
+     - 0.153% (1.84 mV)
+     - 0.155% (1.86 mV)
    * - Drop in a lane, from its TopMetal1 pins
-     - 0.044% (0.53 mV)
-     - 0.108% (1.30 mV)
+     - 0.055% (0.66 mV)
+     - 0.084% (1.01 mV)
    * - Drop in the block, top and lane added
-     - 0.189% (2.27 mV)
-     - 0.255% (3.06 mV)
+     - 0.208% (2.50 mV)
+     - 0.239% (2.87 mV)
    * - Left to the chip, of the 3% limit
-     - 2.81% (33.7 mV)
-     - 2.75% (32.9 mV)
+     - 2.79% (33.5 mV)
+     - 2.76% (33.1 mV)
 
 The workload is the testbench's sustained run on all four lanes, with activity
 from a simulation without cell delays, so glitch power is left out. The 3%
@@ -177,35 +178,38 @@ each domain.
      - Fast max
    * - ``core_clk``
      - func
-     - 2.360
-     - 3.148
-     - 0.927
-     - 1.251
+     - 2.065
+     - 2.878
+     - 0.843
+     - 1.179
    * - ``apb_clk``
      - func
-     - 1.480
-     - 1.796
-     - 0.584
-     - 0.717
+     - 1.450
+     - 1.818
+     - 0.567
+     - 0.720
    * - ``out_clk``
      - func
-     - 1.470
-     - 1.688
-     - 0.536
-     - 0.641
+     - 1.202
+     - 1.452
+     - 0.475
+     - 0.582
    * - ``scan_clk``
      - shift
-     - 2.917
-     - 3.795
-     - 1.057
-     - 1.461
+     - 2.095
+     - 3.071
+     - 0.880
+     - 1.259
 
 Min is the earliest early (derated) arrival and max the latest late arrival,
-with 5% OCV. The ``core_clk`` minimum is at an SRAM clock pin, which the
-block's tree places ahead of the registers. Inside the block the four lane
-clock pins are reached at 0.808 to 0.815 ns (slow) and 0.343 to 0.347 ns
-(fast), a spread of 7 ps and 4 ps against the specification's 150 ps. The
-clock report gives insertion, skew and trunk balance by region at both corners.
+with 5% OCV. The block's tree places the SRAM clock pins ahead of the
+registers, within the skew limit. Inside the block the four lane clock pins are
+reached at 0.849 to 0.857 ns (slow) and 0.360 to 0.364 ns (fast), late
+arrivals, a spread of 7 ps and 3 ps between their midway arrivals against the
+specification's 150 ps. The clock report gives insertion, skew and trunk
+balance by region at both corners. Every pin of every tree stays within the
+constraints' clock-path limit of 0.20 ns at every corner in both modes, at most
+0.165 ns at the slow corner (clock slew check).
 
 .. list-table:: ``core_clk`` by region (clock report, slow corner, ns)
    :header-rows: 1
@@ -215,21 +219,21 @@ clock report gives insertion, skew and trunk balance by region at both corners.
      - Insertion max
      - Register skew
    * - each lane
-     - 2.360 to 2.368
-     - 3.127 to 3.137
-     - 0.369
+     - 2.065 to 2.072
+     - 2.815 to 2.824
+     - 0.508
    * - solver, behind its gate
-     - 2.583
-     - 3.148
-     - 0.280
+     - 2.216
+     - 2.859
+     - 0.390
    * - rest of the top
-     - 2.577
-     - 3.066
-     - 0.207
+     - 2.168
+     - 2.878
+     - 0.459
    * - whole block
-     - 2.360
-     - 3.148
-     - 0.389
+     - 2.065
+     - 2.878
+     - 0.567
 
 
 Resets
@@ -350,7 +354,9 @@ What the chip must add or keep
   for the wires that reach the pins.
 - Outside drivers and loads. The port budgets assume an ``sg13g2_buf_2``
   driving each input and 20 fF on each output, with no hold credit from
-  outside.
+  outside. The constraints limit the transition at every pin to 0.75 ns, and
+  on clock paths to 0.20 ns, so drive the clock pins within 0.20 ns at the slow
+  corner.
 
 
 What was checked
@@ -370,7 +376,7 @@ What was checked
    * - Flat timing across both levels, both modes and corners
      -
      - passed
-     - ``make flat-timing``, run record "Release 1.1"
+     - ``make flat-timing``, run record "Release 1.2"
    * - Insertion, skew, trunk balance, gate enables, both corners
      - passed
      - passed
@@ -386,13 +392,25 @@ What was checked
        from their abstract
      - sign-off
    * - Static IR drop
-     - 0.108%
-     - 0.147%, from the ring
+     - 0.084%
+     - 0.155%, from the ring
      - sign-off
+   * - Slew at every clock-tree pin, both modes, slow, typical and fast, limit 0.20 ns
+     - passed, at most 0.175 ns
+     - passed, at most 0.165 ns with the lanes
+     - clock slew check
+   * - Slew, capacitance and fanout, data-path slew limit 0.75 ns
+     - passed
+     - passed
+     - sign-off
+   * - A buffer at each lane port within 25 um of its pin
+     - passed, 5.8 to 17.1 um
+     -
+     - ``make check-floorplan-lane``
    * - Scan shift through every chain, final netlists
      - passed
      - passed
-     - run record "Release 1.1"
+     - run record "Release 1.2"
    * - Views and their constraints read alone
      - passed
      - passed
@@ -413,9 +431,6 @@ Not run or not met:
 - The kit's extra DRC rules at the top in its full runs, which the sign-off
   command leaves out over 10,000 cells. The lane's run includes them. A run of
   its own with them gave 0 markers on the release layout.
-- A clock-path slew limit. The constraints set none, and clock slew is judged
-  only by the sign-off command's clocks check at the typical corner (53 ps at
-  the top and 64 ps in the lane, against 150 ps).
 - Gate-level simulation of the view netlists as files of their own. They have
   the same instances and connections as the netlists that the sign-off command
   simulates, with the ports of a few instances listed in another order.

@@ -1,6 +1,75 @@
 Tours-DDU release notes
 =======================
 
+Release 1.2
+-----------
+
+Release 1.2 has the function of releases 1.0 and 1.1, bit for bit at the
+ports, with the RTL of release 1.1. It limits the slew on every clock and data
+path and puts a buffer at every lane pin, so that the hand-off views describe
+one short wire and one cell at each pin. Its figures come from a clean checkout
+of commit f2a9d36, built by ``make signoff`` and judged by the sign-off
+command's full and release runs (run record "Release 1.2").
+
+What changed:
+
+- Every mode's constraints limit clock paths to 0.20 ns and data paths to
+  0.75 ns at every corner, at both levels and so in every hand-off SDC. The
+  timing budgets derive both values.
+- Every lane port but ``core_clk`` has one ``sg13g2_buf_2`` within 25 um of its
+  pin (5.8 to 17.1 um as built). Every lane output now reaches its driver on
+  the pin's layer, Metal3.
+- The clock trees are sized up after they are built until every pin meets the
+  clock-path limit, the SRAM clock pins are held within 0.5 ns of the latest
+  register, and the ``scan_en`` and ``scan_mode`` trees are repaired to the
+  data-path limit.
+- ``make clock-slew`` reads the slew at every clock-tree pin of both levels in
+  both modes at the slow, typical and fast corners, and ``make signoff`` fails
+  where one is over.
+
+.. list-table:: Release 1.1 against release 1.2
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - worst clock-tree pin, slow corner
+     - 0.435 ns (lane), 0.772 ns (top, shift)
+     - 0.175 ns (limit 0.20)
+   * - placed standard-cell area, all levels
+     - 2,243,886 um2
+     - 2,314,901 um2 (target at most 2,266,000: missed)
+   * - power on the workload
+     - 69.32 mW
+     - 73.15 mW (target at most 72.2: missed)
+   * - utilization, all levels
+     - 55.94%
+     - 57.00% (target 56%)
+   * - setup slack, lane / top / flat
+     - +0.283 / +0.154 / +0.153 ns
+     - +0.076 / +0.079 / +0.016 ns
+   * - hold slack, lane / top
+     - +0.056 / +0.070 ns
+     - +0.054 / +0.060 ns
+   * - core_clk insertion, slow / fast
+     - 3.148 / 1.251 ns
+     - 2.878 / 1.179 ns
+   * - lane register skew, slow
+     - 0.369 ns
+     - 0.508 ns (limit 0.6)
+
+What the chip sees: the same ports, outline, registers and cycle behaviour,
+each pin on the same edge and in the same region; the pin placement put many
+pins at other positions along their edges (the pin table is written again from
+the release's LEF), the clock insertion is shorter (integration notes, Clocks),
+and the views are new. The lanes' pins each have one buffer behind them, which
+the lane's timing views include.
+
+Listed misses added in 1.2: the area target, 3.2% over release 1.1 where 1% was
+allowed, and the power target, 73.15 mW where 72.2 mW was allowed, each after
+three attempts. The slew limits cost the area in repair buffers and the power
+in clock buffers. The misses of releases 1.0 and 1.1 stand.
+
 Release 1.1
 -----------
 
