@@ -430,8 +430,9 @@ Not run or not met:
 - The kit's density rules, because neither level has metal fill.
 - The kit's extra DRC rules at the top in its full runs, which the sign-off
   command leaves out over 10,000 cells. The lane's run includes them. A run of
-  its own with them gave 0 markers on release 1.1's layout, and had not
-  finished on release 1.2's when the release landed.
+  its own with them gave 0 markers on release 1.1's layout; on release 1.2's,
+  four of its six decks gave 0 markers and two had not finished when the
+  release landed.
 - Gate-level simulation of the view netlists as files of their own. They have
   the same instances and connections as the netlists that the sign-off command
   simulates, with the ports of a few instances listed in another order.

@@ -68,8 +68,9 @@ the lane's timing views include.
 Listed misses added in 1.2: the area target, 3.2% over release 1.1 where 1% was
 allowed, and the power target, 73.15 mW where 72.2 mW was allowed, each after
 three attempts. The slew limits cost the area in repair buffers and the power
-in clock buffers. The top's DRC with the kit's extra rules had not finished on
-the release 1.2 layout when the release landed (0 markers on 1.0's and 1.1's).
+in clock buffers. The top's DRC with the kit's extra rules had four of its six
+decks at 0 markers on the release 1.2 layout and two still running when the
+release landed (0 markers on 1.0's and 1.1's).
 The misses of releases 1.0 and 1.1 stand.
 
 Release 1.1

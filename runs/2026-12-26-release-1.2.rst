@@ -76,9 +76,10 @@ and from the release runs, which took 27 and 34 minutes::
                SIGNOFF PASS tours_ddu: 31 passed; not applicable: frozen, rebuilt, faults
 
 The top's DRC with the kit's extra rules (``make signoff-top-extra-rules``) was started on the release
-layout beside the full runs and had not finished when the release landed, after 2 hours and 45
-minutes with four of its six decks still running; release 1.1's layout passed it with 0 markers.
-It stays open.
+layout beside the full runs and had not finished when the release landed, after 3 hours and 15
+minutes: four of its six decks had ended with 0 markers (``extra1``, ``extra2``, ``extra3`` and
+``extra5``, the last with every rule at 0 errors), and two were still running. Release 1.1's layout
+passed it with 0 markers. It stays open.
 
 Own checks
 ----------
