@@ -13,8 +13,11 @@ run_unit_synthesis = $(SYNTH_EXE) tools/synth.tcl $(1) $(2) units > $(2)/units.l
     tail -n 5 $(2)/units.log; exit $$status
 
 # Place and route: the layout flow runs the router in place of its own binary. laypnr's tree builder
-# takes a skew bound (CTS_MAX_SKEW of the level's config), and its repair_clock_tree evens out the
-# tree once the regional gate has been moved ahead of it.
-PNR_FLOW_VARS = OPENROAD_EXE=$(PNR_EXE) CTS_TOOL_ARGS='-max_skew $$(CTS_MAX_SKEW) -max_slew $$(CTS_MAX_SLEW)' \
+# takes a skew bound (CTS_MAX_SKEW of the level's config) and the slew limit at the register pins
+# (CTS_MAX_SLEW), and balances without trading skew for the data paths (-no_timing); its
+# repair_clock_tree evens out the tree once the regional gate has been moved ahead of it. The wire model
+# of every estimate is laypnr's reading of the kit's extraction rules (wire_model.tcl).
+PNR_FLOW_VARS = OPENROAD_EXE=$(PNR_EXE) CTS_TOOL_ARGS='-max_skew $$(CTS_MAX_SKEW) -max_sink_slew $$(CTS_MAX_SLEW) -no_timing' \
     CLOCK_BALANCE_TCL=$(CURDIR)/tools/clock_balance.tcl CLOCK_TRUNK_ROUTING_TCL=$(CURDIR)/tools/trunk_routing.tcl \
-    ROUTED_HOLD_TCL=$(CURDIR)/tools/routed_hold.tcl
+    ROUTED_HOLD_TCL=$(CURDIR)/tools/routed_hold.tcl LAYER_PARASITICS_FILE=$(CURDIR)/tools/wire_model.tcl \
+    WIRE_RULES_FILE=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
