@@ -1090,7 +1090,26 @@ gate, because an early-clocked register would put about 2 ns of skew into the
 partition. The enable register drives the gate's enable pin with no logic
 between but an inverter in the lane, whose enable resets to 1 and which the kit
 builds from a flop with a reset and an inverter. All logic that feeds an enable
-register is an ordinary register-to-register path.
+register is an ordinary register-to-register path. The tree builder balances
+the gated branch against the ungated one with the gate as one of its sinks and
+drives the gate's clock pin through some of its buffers; once the gate is joined
+to the clock pin, buffers behind the gate's output give the gated branch that
+delay back, until the mean late arrival of the gated registers at the slow
+corner is within half a buffer of the ungated registers' mean.
+
+Every register of a local gate lies within 100 um (Manhattan) of the centre of
+the registers that the gate clocks. Before the tree is built, a gate whose
+registers lie wider is copied, each copy with the gate's enable, test enable and
+clock, its registers are split into groups that keep the bound, and every local
+gate stands at the centre of its registers. In release 1.2 the registers of 90%
+of the lane's gates lay within 83.5 um of their gate and one 1,440 um away; the
+bound keeps the first within one or two leaf clusters of the tree (eight pins at
+most) and splits the 66 wider gates of a lane.
+
+The trees are built to the clock-path slew limit of 0.20 ns as they stand (see
+the timing budgets, Slew limits), balanced within 0.1 ns without trading skew
+for the data paths. The SRAM clock pins are balanced by the tree builder with
+the clock pin insertion of their models, with no buffer of their own.
 
 .. list-table:: Insertion budget at the slow corner
    :header-rows: 1

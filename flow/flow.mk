@@ -6,7 +6,7 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD := $(CURDIR)/build/flow
 FLOW_RTL := $(sort $(wildcard rtl/*.v))
 PLACE_SCRIPTS := $(addprefix flow/scripts/,tracks.tcl fastroute.tcl scan_swap.tcl scan_stitch.tcl port_buffers.tcl \
-    place_report.tcl draw.tcl)
+    place_report.tcl draw.tcl) tools/wire_model.tcl
 RESIZE_SCRIPTS := flow/scripts/tie_merge.tcl
 VIEWER_EXE ?= openroad
 
@@ -76,8 +76,8 @@ cts-lane: $(LANE_CTS)
 route-lane: $(LANE_ROUTED)
 final-lane: $(LANE_FINAL)
 
-$(LANE_CTS): $(LANE_PLACED) $(RESIZE_SCRIPTS) flow/scripts/post_cts.tcl flow/scripts/clock_slew_repair.tcl \
-    flow/scripts/macro_clock_trim.tcl flow/scripts/clock_arrival.tcl flow/scripts/clock_report.tcl \
+$(LANE_CTS): $(LANE_PLACED) $(RESIZE_SCRIPTS) flow/scripts/post_cts.tcl flow/scripts/clock_cells.tcl \
+    flow/scripts/local_gates.tcl flow/scripts/regional_gate_delay.tcl flow/scripts/clock_arrival.tcl flow/scripts/clock_report.tcl \
     tools/clock_balance.tcl tools/tools.mk flow/ddu_lane/config.mk
 	rm -f $(LANE_RESULTS)/3_4_* $(LANE_RESULTS)/3_5_* $(LANE_RESULTS)/3_place.* $(LANE_RESULTS)/[456]_*
 	$(call layout_make,ddu_lane) $(call lane_given) $@
@@ -104,6 +104,7 @@ TOP_FINAL := $(TOP_RESULTS)/6_final.gds
 top_given = SYNTH_NETLIST_FILES=$(TOP_NETLIST) \
     $(foreach file,1_2_yosys.v 1_2_yosys.sdc 3_3_place_gp.odb $(1),-o $(TOP_RESULTS)/$(file))
 TOP_CTS_SCRIPTS := $(RESIZE_SCRIPTS) flow/scripts/post_cts.tcl flow/scripts/clock_slew_repair.tcl flow/scripts/clock_arrival.tcl flow/scripts/clock_report.tcl \
+    flow/scripts/clock_cells.tcl flow/scripts/local_gates.tcl flow/scripts/regional_gate_delay.tcl \
     flow/tours_ddu/clock_trunk.tcl flow/tours_ddu/trunk_balance.tcl tools/clock_balance.tcl tools/trunk_routing.tcl
 
 .PHONY: cts-top route-top final-top

@@ -66,28 +66,27 @@ export SCAN_BRANCH_GATES = u_gate.u_cell
 # Liberty's fanout limit of 8 binds the clock pins too. CTS_ARGS replaces the cluster size of the
 # flow, so the size is given again there, beside the router's own options from tools/.
 export CTS_CLUSTER_SIZE = 8
-# Leaves aim at a slew of 0.16 ns at the slow corner instead of the libraries' 84 ps, and the tree uses no
-# cell above four times the unit drive (CLOCK_DONT_USE), so that it drives its loads with small cells.
-# Sign-off's clock slew limit is 150 ps at the typical corner.
-export CTS_MAX_SLEW = 0.16
+# The tree is built to the constraints' clock-path slew limit of 0.20 ns at the slow corner, which the
+# builder reads as its limit at the register pins and aims under (9/10 of it with the kit's extraction
+# rules as the wire model, tools/), and uses no cell above four times the unit drive (CLOCK_DONT_USE), so
+# that it drives its loads with small cells. It balances without trading skew for the data paths, within
+# 0.1 ns; the repair after the tree keeps 0.3 ns of setup in hand for what routing and sign-off add.
+export CTS_MAX_SLEW = 0.20
 export CLOCK_DONT_USE = sg13g2_inv_16 sg13g2_buf_16 sg13g2_inv_8 sg13g2_buf_8
-# Bound the skew that the tree may spend on timing, inside the specification's 0.6 ns per partition.
-export CTS_MAX_SKEW = 0.4
-# Size the tree's cells up until every clock net is under 0.12 ns at placement, below the constraints'
-# clock-path limit of 0.20 ns. Extraction gave a leaf net 1.6 times the slew that placement estimated
-# (0.129 to 0.203 ns), so an aim of 0.14 ns left four pins over the limit.
-export CLOCK_SLEW_REPAIR_TCL = $(COMMON_HOOKS)/clock_slew_repair.tcl
-export CLOCK_SLEW_AIM = 0.12
-export CLOCK_SLEW_BUFFER = sg13g2_buf_4
-# Keep the SRAM clock pins at most 0.5 ns ahead of the latest register, inside the 0.6 ns skew limit.
-export MACRO_CLOCK_TRIM_TCL = $(COMMON_HOOKS)/macro_clock_trim.tcl
-export MACRO_CLOCK_LEAD = 0.5
-export MACRO_CLOCK_BUFFER = sg13g2_buf_2
+export CTS_MAX_SKEW = 0.1
+export CTS_SETUP_MARGIN = 0.3
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) $(CTS_TOOL_ARGS)
 # Repair timing only once the port budgets follow the built tree, in the hook.
 export SKIP_CTS_REPAIR_TIMING = 1
 export REGIONAL_CLOCK_GATE = u_gate.u_cell
 export PRE_CTS_TCL = $(COMMON_HOOKS)/clock_cells.tcl
+# Every register of a local gate within 100 um of its group's centre (specification, Clock plan)
+export LOCAL_GATES_TCL = $(COMMON_HOOKS)/local_gates.tcl
+export LOCAL_GATE_REACH = 100
+export LOCAL_GATE_NAME = local_gate_copy
+# Buffers behind the regional gate for the delay that its move to the clock pin takes from the gated branch
+export REGIONAL_GATE_DELAY_TCL = $(COMMON_HOOKS)/regional_gate_delay.tcl
+export REGIONAL_GATE_DELAY_BUFFER = sg13g2_buf_2
 export POST_CTS_TCL = $(COMMON_HOOKS)/post_cts.tcl
 export CONSTRAINTS_FILE = $(SDC_FILE)
 # Keep 0.1 ns of hold in hand, which the SRAMs' address and data inputs need.

@@ -73,7 +73,7 @@ proc read_checked_sdc {file} {
 # Read the functional constraints
 puts "check: constraints $::env(SDC_FILE)"
 read_checked_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [expr {[info exists ::env(LAYER_PARASITICS_FILE)] ? $::env(LAYER_PARASITICS_FILE) : "$::env(PLATFORM_DIR)/setRC.tcl"}]
 
 set db [ord::get_db]
 set block [ord::get_db_block]

@@ -9,3 +9,8 @@ if {[info exists ::env(CLOCK_DONT_USE)] && $::env(CLOCK_DONT_USE) ne ""} {
     set ::env(DONT_USE_CELLS) "$::env(DONT_USE_CELLS) $::env(CLOCK_DONT_USE)"
     puts "clock cells: the tree uses none of $::env(CLOCK_DONT_USE)"
 }
+
+# Local gates at their registers, where the level asks for it
+if {[info exists ::env(LOCAL_GATES_TCL)]} {
+    source $::env(LOCAL_GATES_TCL)
+}

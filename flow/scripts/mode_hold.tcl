@@ -6,7 +6,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set stage $::env(HOLD_STAGE)
 read_db $::env(RESULTS_DIR)/$stage.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [expr {[info exists ::env(LAYER_PARASITICS_FILE)] ? $::env(LAYER_PARASITICS_FILE) : "$::env(PLATFORM_DIR)/setRC.tcl"}]
 
 # Read the mode's constraints with the tree built
 set ::clock_tree_built 1
@@ -16,8 +16,8 @@ estimate_parasitics -placement
 puts "mode hold: $stage with $::env(HOLD_MODE_SDC)"
 
 # Repair the slews of this mode's clocks too, where the level asks for it
-if {[info exists ::env(CLOCK_SLEW_REPAIR_TCL)]} {
-    source $::env(CLOCK_SLEW_REPAIR_TCL)
+if {[info exists ::env(MODE_CLOCK_SLEW_REPAIR_TCL)]} {
+    source $::env(MODE_CLOCK_SLEW_REPAIR_TCL)
 }
 report_worst_slack -min -digits 3
 report_tns -min -digits 3

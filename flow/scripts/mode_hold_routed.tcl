@@ -17,7 +17,7 @@ foreach corner $corners {
     }
 }
 read_db $::env(RESULTS_DIR)/$stage.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [expr {[info exists ::env(LAYER_PARASITICS_FILE)] ? $::env(LAYER_PARASITICS_FILE) : "$::env(PLATFORM_DIR)/setRC.tcl"}]
 
 # Make a scene for each mode and corner, then read each mode's constraints with the tree built, so that
 # the port budgets follow the mean arrival of that mode's own clocks

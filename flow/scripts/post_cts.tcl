@@ -38,20 +38,13 @@ $gate_clock connect $net
 puts "post-cts: [$gate getName] clocked from the port net [$net getName]"
 estimate_parasitics -placement
 
-# Repair the tree's slews where the level asks for it, even the tree out, and repair what that undid
-set slew_repair [expr {[info exists ::env(CLOCK_SLEW_REPAIR_TCL)] ? $::env(CLOCK_SLEW_REPAIR_TCL) : ""}]
-if {$slew_repair ne ""} {
-    source $slew_repair
-}
-source $::env(CLOCK_BALANCE_TCL)
-if {$slew_repair ne ""} {
-    source $slew_repair
+# Give the gated branch back the delay that the gate's move took from it, where the level asks for it
+if {[info exists ::env(REGIONAL_GATE_DELAY_TCL)]} {
+    source $::env(REGIONAL_GATE_DELAY_TCL)
 }
 
-# Bring the macro clock pins within the skew limit, where the level asks for it
-if {[info exists ::env(MACRO_CLOCK_TRIM_TCL)]} {
-    source $::env(MACRO_CLOCK_TRIM_TCL)
-}
+# Even the tree out after the edits above
+source $::env(CLOCK_BALANCE_TCL)
 
 # Balance the trunk's branches, where the level has a trunk
 if {[info exists ::env(CLOCK_TRUNK_BALANCE_TCL)]} {
@@ -71,8 +64,8 @@ if {[info exists ::env(CLOCK_DONT_USE)] && $::env(CLOCK_DONT_USE) ne ""} {
     unset_dont_use $::env(CLOCK_DONT_USE)
 }
 
-# Repair setup and hold
-repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -match_cell_footprint -verbose
+# Repair setup with the level's margin in hand, and hold
+repair_timing -setup_margin $::env(CTS_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -match_cell_footprint -verbose
 
 # Legalize the repair cells
 detailed_placement

@@ -24,7 +24,7 @@ close $sdc
 # Load the design with this corner's libraries alone
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$stage.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [expr {[info exists ::env(LAYER_PARASITICS_FILE)] ? $::env(LAYER_PARASITICS_FILE) : "$::env(PLATFORM_DIR)/setRC.tcl"}]
 set ::clock_tree_built [expr {$stage ne "3_3_place_gp"}]
 if {$::clock_tree_built} {
     # Read the parasitics ahead of the constraints, since the port budgets follow the clock arrivals.

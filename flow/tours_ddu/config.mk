@@ -73,17 +73,17 @@ export SCAN_FIRST_PORT = 12
 # so the size is given again there, beside the router's own options from tools/.
 export PRE_CTS_TCL = $(TOP_FLOW)/clock_trunk.tcl
 export CTS_CLUSTER_SIZE = 8
-# Leaves aim at a slew of 0.16 ns at the slow corner instead of the libraries' 84 ps, and the tree uses no
-# cell above four times the unit drive (CLOCK_DONT_USE), so that it drives its loads with small cells.
-# Sign-off's clock slew limit is 150 ps at the typical corner.
-export CTS_MAX_SLEW = 0.16
+# The top's trees are built to the constraints' clock-path slew limit of 0.20 ns at the slow corner, as
+# the lane's (see its config), with no cell above four times the unit drive, balanced within 0.1 ns.
+export CTS_MAX_SLEW = 0.20
 export CLOCK_DONT_USE = sg13g2_inv_16 sg13g2_buf_16 sg13g2_inv_8 sg13g2_buf_8
-export CTS_MAX_SKEW = 0.4
-# Size the tree's cells up until every clock net is under 0.12 ns at placement, below the constraints'
-# clock-path limit of 0.20 ns. The column's long root net gained 0.06 ns more than the lanes' nets
-# between placement and extraction, so the top aims lower than the lane.
-export CLOCK_SLEW_REPAIR_TCL = $(COMMON_HOOKS)/clock_slew_repair.tcl
-export CLOCK_SLEW_AIM = 0.12
+export CTS_MAX_SKEW = 0.1
+export CTS_SETUP_MARGIN = 0.3
+# The shift mode's scan_clk reaches the root muxes on wires that the tree builder, which builds the
+# functional clocks, does not buffer: the shift-mode hold step sizes and buffers them up to 0.18 ns on
+# the estimate, the builder's own aim under the 0.20 ns limit.
+export MODE_CLOCK_SLEW_REPAIR_TCL = $(COMMON_HOOKS)/clock_slew_repair.tcl
+export CLOCK_SLEW_AIM = 0.18
 export CLOCK_SLEW_BUFFER = sg13g2_buf_4
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) $(CTS_TOOL_ARGS)
 # Repair timing only once the port budgets follow the built tree, in the hook.
@@ -93,6 +93,12 @@ export REGIONAL_CLOCK_NET = clock_top_root
 export CLOCK_TRUNK_BALANCE_TCL = $(TOP_FLOW)/trunk_balance.tcl
 export LANE_CLOCK_REPORT = $(LANE_BUILD)/reports/ihp-sg13g2/ddu_lane/base/6_final_clock.txt
 export CLOCK_CELLS_TCL = $(COMMON_HOOKS)/clock_cells.tcl
+# Local gates at their registers and the delay behind the solver's gate, as in the lane
+export LOCAL_GATES_TCL = $(COMMON_HOOKS)/local_gates.tcl
+export LOCAL_GATE_REACH = 100
+export LOCAL_GATE_NAME = local_gate_copy
+export REGIONAL_GATE_DELAY_TCL = $(COMMON_HOOKS)/regional_gate_delay.tcl
+export REGIONAL_GATE_DELAY_BUFFER = sg13g2_buf_2
 export POST_CTS_TCL = $(COMMON_HOOKS)/post_cts.tcl
 export CONSTRAINTS_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.1
