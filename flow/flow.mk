@@ -301,4 +301,5 @@ include flow/views.mk
 include flow/checks_layout.mk
 include flow/checks_timing.mk
 include flow/clock_slew.mk
+include flow/clock_wire_model.mk
 include flow/breakdown.mk

@@ -114,6 +114,10 @@ if {![info exists ::env(CLOCK_TRUNK_ROUTING_TCL)]} {
 }
 source $::env(CLOCK_TRUNK_ROUTING_TCL)
 
+# Bar the largest cells from the trees that the flow's call and the hook build, and put the local gates at
+# their registers, so that the copies' nets are among those listed below
+source $::env(CLOCK_CELLS_TCL)
+
 # Build trees on every other clock net: the top's own, those behind its gates, and the APB and host-link
 # clocks, from the deepest gates up. A tree then knows the insertion behind the gates that it drives and
 # is balanced against it, which it is not when all nets are built at once. The trunk's nets are left
@@ -149,5 +153,4 @@ set ::env(CLOCK_TREE_LEVELS) [lmap depth [lrange $depths 1 end] { lsort -unique 
 foreach depth $depths {
     puts "trunk: [llength [lsort -unique [dict get $levels $depth]]] clock nets behind $depth gates"
 }
-# Bar the largest cells from the trees that the flow's call and the hook build
-source $::env(CLOCK_CELLS_TCL)
+
