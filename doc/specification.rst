@@ -1097,14 +1097,19 @@ to the clock pin, buffers behind the gate's output give the gated branch that
 delay back, until the mean late arrival of the gated registers at the slow
 corner is within half a buffer of the ungated registers' mean.
 
-Every register of a local gate lies within 100 um (Manhattan) of the centre of
-the registers that the gate clocks. Before the tree is built, a gate whose
-registers lie wider is copied, each copy with the gate's enable, test enable and
-clock, its registers are split into groups that keep the bound, and every local
-gate stands at the centre of its registers. In release 1.2 the registers of 90%
-of the lane's gates lay within 83.5 um of their gate and one 1,440 um away; the
-bound keeps the first within one or two leaf clusters of the tree (eight pins at
-most) and splits the 66 wider gates of a lane.
+Every register of a local gate lies within a reach of the centre of the
+registers that the gate clocks (Manhattan): 100 um in the lane and 300 um at the
+top. Before the tree is built, a gate whose registers lie wider is copied, each
+copy with the gate's enable, test enable and clock, its registers are split into
+groups that keep the reach, and every local gate stands at the centre of its
+registers. A lane gate clocks six registers (median), one leaf cluster of the
+tree (eight pins at most); in release 1.2 the registers of 90% of the lane's
+gates lay within 83.5 um of their gate and one 1,440 um away, and 100 um splits
+the widest 64 or so of a lane's 469 gates. A top gate clocks 32 registers
+(median, up to 317), four leaf clusters and more, which the tree behind the gate
+spreads over about 300 um; 300 um splits the dozen gates whose registers reach
+across the column (up to 2,088 um), where 100 um would copy 73 of the 133 gates
+into 254 copies whose enables then needed 500 more repair buffers.
 
 The trees are built to the clock-path slew limit of 0.20 ns as they stand (see
 the timing budgets, Slew limits), balanced within 0.1 ns without trading skew

@@ -112,7 +112,7 @@ cts-top: $(TOP_CTS)
 route-top: $(TOP_ROUTED)
 final-top: $(TOP_FINAL)
 
-$(TOP_CTS): $(TOP_PLACED) $(TOP_CTS_SCRIPTS) flow/scripts/mode_hold.tcl constraints/tours_ddu.shift.sdc tools/tools.mk \
+$(TOP_CTS): $(TOP_PLACED) $(TOP_CTS_SCRIPTS) flow/scripts/mode_hold.tcl flow/scripts/shift_clock_balance.tcl constraints/tours_ddu.shift.sdc tools/tools.mk \
     flow/tours_ddu/config.mk $(LANE_FINAL)
 	rm -f $(TOP_RESULTS)/3_4_* $(TOP_RESULTS)/3_5_* $(TOP_RESULTS)/3_place.* $(TOP_RESULTS)/[456]_*
 	$(call layout_make,tours_ddu) $(call top_given) $@

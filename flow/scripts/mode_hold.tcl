@@ -19,6 +19,11 @@ puts "mode hold: $stage with $::env(HOLD_MODE_SDC)"
 if {[info exists ::env(MODE_CLOCK_SLEW_REPAIR_TCL)]} {
     source $::env(MODE_CLOCK_SLEW_REPAIR_TCL)
 }
+
+# Balance the root muxes' scan inputs in this mode, where the level asks for it
+if {[info exists ::env(SHIFT_BALANCE_TCL)]} {
+    source $::env(SHIFT_BALANCE_TCL)
+}
 report_worst_slack -min -digits 3
 report_tns -min -digits 3
 

@@ -85,6 +85,12 @@ export CTS_SETUP_MARGIN = 0.3
 export MODE_CLOCK_SLEW_REPAIR_TCL = $(COMMON_HOOKS)/clock_slew_repair.tcl
 export CLOCK_SLEW_AIM = 0.18
 export CLOCK_SLEW_BUFFER = sg13g2_buf_4
+# In the same step, delay scan_clk at the APB and host-link muxes until their registers meet the core
+# registers' mean arrival in the shift mode, so that the paths between them need no hold cells for it
+export SHIFT_BALANCE_TCL = $(COMMON_HOOKS)/shift_clock_balance.tcl
+export SHIFT_BALANCE_MUXES = u_apb_clk_mux.u_cell u_out_clk_mux.u_cell
+export SHIFT_BALANCE_REFERENCE = u_core_clk_mux.u_cell
+export SHIFT_BALANCE_BUFFER = sg13g2_buf_2
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) $(CTS_TOOL_ARGS)
 # Repair timing only once the port budgets follow the built tree, in the hook.
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -93,9 +99,10 @@ export REGIONAL_CLOCK_NET = clock_top_root
 export CLOCK_TRUNK_BALANCE_TCL = $(TOP_FLOW)/trunk_balance.tcl
 export LANE_CLOCK_REPORT = $(LANE_BUILD)/reports/ihp-sg13g2/ddu_lane/base/6_final_clock.txt
 export CLOCK_CELLS_TCL = $(COMMON_HOOKS)/clock_cells.tcl
-# Local gates at their registers and the delay behind the solver's gate, as in the lane
+# Local gates at their registers (every register within 300 um of its group's centre at the top,
+# specification, Clock plan) and the delay behind the solver's gate, as in the lane
 export LOCAL_GATES_TCL = $(COMMON_HOOKS)/local_gates.tcl
-export LOCAL_GATE_REACH = 100
+export LOCAL_GATE_REACH = 300
 export LOCAL_GATE_NAME = local_gate_copy
 export REGIONAL_GATE_DELAY_TCL = $(COMMON_HOOKS)/regional_gate_delay.tcl
 export REGIONAL_GATE_DELAY_BUFFER = sg13g2_buf_2
