@@ -48,7 +48,7 @@ DELAY = re.compile(r"^sg13g2_dlygate")
 ANTENNA = re.compile(r"^sg13g2_antenna")
 TIE = re.compile(r"^sg13g2_tie(hi|lo)$")
 
-CLOCK_NAMES = re.compile(r"^(clock_slew|macro_clock|regional_delay)\d*$")
+CLOCK_NAMES = re.compile(r"^(clock_slew|macro_clock|regional_delay|shift_balance)\d*$")
 PORT_NAMES = re.compile(r"^(port_.*|input\d+|output\d+|.*_port_buffer)$")
 
 CLASSES = ["flip-flops", "clock gates", "clock buffers", "port buffers", "repair buffers", "hold cells",
