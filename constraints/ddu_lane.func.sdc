@@ -17,9 +17,6 @@ set_case_analysis 0 [get_ports scan_en]
 
 # Outside drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
-# The clock pin is driven by a pair buffer of the top's trunk (sg13g2_buf_16), so that the lane's own
-# insertion, which the top's trunk balance reads, is the one that it has in the block
-set_driving_cell -lib_cell sg13g2_buf_16 -pin X [get_ports core_clk]
 set_load 0.020 [all_outputs]
 
 # Slew limits

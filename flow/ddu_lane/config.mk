@@ -88,6 +88,11 @@ export LOCAL_GATE_NAME = local_gate_copy
 export REGIONAL_GATE_DELAY_TCL = $(COMMON_HOOKS)/regional_gate_delay.tcl
 export REGIONAL_GATE_DELAY_BUFFER = sg13g2_buf_2
 export POST_CTS_TCL = $(COMMON_HOOKS)/post_cts.tcl
+# The lane's clock report gives its insertion with the clock pin driven by the top's trunk pair buffer
+# too, which the top balances against; the constraints drive every input with sg13g2_buf_2.
+export CLOCK_PORT_DRIVER = sg13g2_buf_16
+export CLOCK_PORT_NAMES = core_clk
+export CLOCK_PORT_CONSTRAINT_DRIVER = sg13g2_buf_2
 export CONSTRAINTS_FILE = $(SDC_FILE)
 # Keep 0.1 ns of hold in hand, which the SRAMs' address and data inputs need.
 export HOLD_SLACK_MARGIN = 0.1

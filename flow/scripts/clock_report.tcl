@@ -157,6 +157,29 @@ foreach scene {slow fast} {
     }
 }
 
+# The level's insertion with its clock pins driven by the cell that drives them in the block, where the
+# level names one (CLOCK_PORT_DRIVER): the constraints drive every input with the specification's outside
+# driver, which is weaker, and the level above balances its tree against this figure.
+if {[info exists ::env(CLOCK_PORT_DRIVER)]} {
+    set clock_ports [get_ports -quiet $::env(CLOCK_PORT_NAMES)]
+    if {![llength $clock_ports]} { error "clock: no clock port $::env(CLOCK_PORT_NAMES)" }
+    set_driving_cell -lib_cell $::env(CLOCK_PORT_DRIVER) -pin X $clock_ports
+    set all_middle {}
+    dict for {group names} $groups {
+        foreach name $names {
+            set arrival [clock_arrival [get_pins $name] slow]
+            if {$arrival eq ""} continue
+            lassign $arrival early latest
+            lappend all_middle [expr {($early + $latest) / 2}]
+        }
+    }
+    note [format "slow all sinks with the clock pin driven by %s: midway arrivals %.3f to %.3f ns around a mean of %.3f" \
+        $::env(CLOCK_PORT_DRIVER) [tcl::mathfunc::min {*}$all_middle] [tcl::mathfunc::max {*}$all_middle] \
+        [expr {[tcl::mathop::+ {*}$all_middle] / [llength $all_middle]}]]
+    # The gate-enable reports below take the constraints' own driver again
+    set_driving_cell -lib_cell $::env(CLOCK_PORT_CONSTRAINT_DRIVER) -pin X $clock_ports
+}
+
 # Gate enables, as their own path group, at both corners
 foreach {scene delay} {slow max slow min fast min} {
     with_output_to_variable text [list report_checks -path_group gate_enable -scenes $scene -path_delay $delay \

@@ -3,13 +3,14 @@
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] .. scripts clock_arrival.tcl]
 
-# Read the lanes' own insertion, the mean midway arrival of their sinks at the slow corner, from their
-# final clock report. The lanes' pins are driven early by that much.
+# Read the lanes' own insertion, the mean midway arrival of their sinks at the slow corner with the lane's
+# clock pin driven by the trunk's pair buffer, from their final clock report. The lanes' pins are driven
+# early by that much.
 set report [open $::env(LANE_CLOCK_REPORT)]
 set text [read $report]
 close $report
-if {![regexp {slow all sinks:[^\n]*around a mean of ([0-9.]+)} $text -> lane_insertion]} {
-    error "balance: no slow mean arrival in $::env(LANE_CLOCK_REPORT)"
+if {![regexp {slow all sinks with the clock pin driven by \S+: [^\n]*around a mean of ([0-9.]+)} $text -> lane_insertion]} {
+    error "balance: no slow mean arrival with the trunk's driver in $::env(LANE_CLOCK_REPORT)"
 }
 
 # Mean arrival at the lanes' pins and at the top's own registers, at the slow corner
