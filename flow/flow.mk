@@ -77,8 +77,8 @@ route-lane: $(LANE_ROUTED)
 final-lane: $(LANE_FINAL)
 
 $(LANE_CTS): $(LANE_PLACED) $(RESIZE_SCRIPTS) flow/scripts/post_cts.tcl flow/scripts/clock_cells.tcl \
-    flow/scripts/local_gates.tcl flow/scripts/regional_gate_delay.tcl flow/scripts/clock_arrival.tcl flow/scripts/clock_report.tcl \
-    tools/clock_balance.tcl tools/tools.mk flow/ddu_lane/config.mk
+    flow/scripts/local_gates.tcl flow/scripts/regional_gate_delay.tcl flow/scripts/clock_pin_root.tcl flow/scripts/clock_arrival.tcl \
+    flow/scripts/clock_report.tcl tools/clock_balance.tcl tools/tools.mk flow/ddu_lane/config.mk
 	rm -f $(LANE_RESULTS)/3_4_* $(LANE_RESULTS)/3_5_* $(LANE_RESULTS)/3_place.* $(LANE_RESULTS)/[456]_*
 	$(call layout_make,ddu_lane) $(call lane_given) $@
 	$(call layout_make,ddu_lane) run RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_report.tcl \

@@ -88,11 +88,16 @@ export LOCAL_GATE_NAME = local_gate_copy
 export REGIONAL_GATE_DELAY_TCL = $(COMMON_HOOKS)/regional_gate_delay.tcl
 export REGIONAL_GATE_DELAY_BUFFER = sg13g2_buf_2
 export POST_CTS_TCL = $(COMMON_HOOKS)/post_cts.tcl
-# The lane's clock report gives its insertion with the clock pin driven by the top's trunk pair buffer
-# too, which the top balances against; the constraints drive every input with sg13g2_buf_2.
+# The tree is built with the clock pin driven by the top's trunk pair buffer (sg13g2_buf_16), as in the
+# block, and the lane's clock report gives its insertion with that driver too, which the top balances
+# against. The constraints drive every input with sg13g2_buf_2, the specification's outside driver:
+# after the tree, the regional gate moves beside the pin and one sg13g2_buf_8 beside the pin and one
+# beside the gate take the two branches, so that the pin's net stays short for that driver.
 export CLOCK_PORT_DRIVER = sg13g2_buf_16
 export CLOCK_PORT_NAMES = core_clk
 export CLOCK_PORT_CONSTRAINT_DRIVER = sg13g2_buf_2
+export CLOCK_PIN_ROOT_TCL = $(COMMON_HOOKS)/clock_pin_root.tcl
+export CLOCK_ROOT_BUFFER = sg13g2_buf_8
 export CONSTRAINTS_FILE = $(SDC_FILE)
 # Keep 0.1 ns of hold in hand, which the SRAMs' address and data inputs need.
 export HOLD_SLACK_MARGIN = 0.1

@@ -14,3 +14,9 @@ if {[info exists ::env(CLOCK_DONT_USE)] && $::env(CLOCK_DONT_USE) ne ""} {
 if {[info exists ::env(LOCAL_GATES_TCL)]} {
     source $::env(LOCAL_GATES_TCL)
 }
+
+# Build the tree with the clock pins driven as in the block, where the level names that driver
+if {[info exists ::env(CLOCK_PORT_DRIVER)]} {
+    set_driving_cell -lib_cell $::env(CLOCK_PORT_DRIVER) -pin X [get_ports $::env(CLOCK_PORT_NAMES)]
+    puts "clock cells: the tree is built with $::env(CLOCK_PORT_NAMES) driven by $::env(CLOCK_PORT_DRIVER)"
+}

@@ -38,6 +38,11 @@ $gate_clock connect $net
 puts "post-cts: [$gate getName] clocked from the port net [$net getName]"
 estimate_parasitics -placement
 
+# Put the pin's root cells beside the pin for the constraints' driver, where the level asks for it
+if {[info exists ::env(CLOCK_PIN_ROOT_TCL)]} {
+    source $::env(CLOCK_PIN_ROOT_TCL)
+}
+
 # Give the gated branch back the delay that the gate's move took from it, where the level asks for it
 if {[info exists ::env(REGIONAL_GATE_DELAY_TCL)]} {
     source $::env(REGIONAL_GATE_DELAY_TCL)
