@@ -93,6 +93,14 @@ clock-report:
 clock-report-lane:
 	$(call timing_sessions,ddu_lane,clock_regions,flat_lane_given,clock_report_lane,func)
 
+# The worst functional-mode paths from the scan inputs across both levels, at the slow corner, for the run
+# records (a report, not a check)
+.PHONY: flat-paths-scan-in
+flat-paths-scan-in:
+	mkdir -p $(TIMING_CHECKS_BUILD)
+	$(call timing_session,tours_ddu,flat_paths,flat_paths_scan_in,func,slow_1p08V_125C,$(CURDIR)/constraints/tours_ddu.func.sdc,\
+	    $(TIMING_CHECKS_BUILD)/flat_paths_scan_in.txt,$(call flat_top_given,slow_1p08V_125C) FLAT_FROM_PORTS='scan_in*')
+
 # Selftests. Each case runs one session, at the slow corner unless it names another, on a bad input and
 # passes only when the check fails with the expected line, and that line is missing from a session on
 # the good input at the same corner.

@@ -78,6 +78,7 @@ final-lane: $(LANE_FINAL)
 
 $(LANE_CTS): $(LANE_PLACED) $(RESIZE_SCRIPTS) flow/scripts/post_cts.tcl flow/scripts/clock_cells.tcl \
     flow/scripts/local_gates.tcl flow/scripts/regional_gate_delay.tcl flow/scripts/clock_pin_root.tcl flow/scripts/clock_arrival.tcl \
+    flow/scripts/clock_slew_repair.tcl \
     flow/scripts/clock_report.tcl tools/clock_balance.tcl tools/tools.mk flow/ddu_lane/config.mk
 	rm -f $(LANE_RESULTS)/3_4_* $(LANE_RESULTS)/3_5_* $(LANE_RESULTS)/3_place.* $(LANE_RESULTS)/[456]_*
 	$(call layout_make,ddu_lane) $(call lane_given) $@

@@ -51,6 +51,13 @@ if {[info exists ::env(REGIONAL_GATE_DELAY_TCL)]} {
 # Even the tree out after the edits above
 source $::env(CLOCK_BALANCE_TCL)
 
+# The builder holds its slew aim at the register pins only: size up the tree cells whose nets it left
+# over its own aim (nets that end at clock gates), and even the tree out again
+if {[info exists ::env(CLOCK_SLEW_REPAIR_TCL)]} {
+    source $::env(CLOCK_SLEW_REPAIR_TCL)
+    source $::env(CLOCK_BALANCE_TCL)
+}
+
 # Balance the trunk's branches, where the level has a trunk
 if {[info exists ::env(CLOCK_TRUNK_BALANCE_TCL)]} {
     source $::env(CLOCK_TRUNK_BALANCE_TCL)

@@ -79,11 +79,17 @@ export CTS_MAX_SLEW = 0.20
 export CLOCK_DONT_USE = sg13g2_inv_16 sg13g2_buf_16 sg13g2_inv_8 sg13g2_buf_8
 export CTS_MAX_SKEW = 0.1
 export CTS_SETUP_MARGIN = 0.3
-# The shift mode's scan_clk reaches the root muxes on wires that the tree builder, which builds the
-# functional clocks, does not buffer: the shift-mode hold step sizes and buffers them up to 0.18 ns on
-# the estimate, the builder's own aim under the 0.20 ns limit.
+# The builder's aim (9/10 of the limit, 0.18 ns) holds at the register pins only: after it and the
+# balancing, the tree nets over 0.18 ns on the estimate are sized up and the tree is balanced again, and
+# the shift mode's scan_clk wires to the root muxes, which the builder of the functional clocks does not
+# build, are repaired to the same aim in the shift-mode hold step.
+export CLOCK_SLEW_REPAIR_TCL = $(COMMON_HOOKS)/clock_slew_repair.tcl
 export MODE_CLOCK_SLEW_REPAIR_TCL = $(COMMON_HOOKS)/clock_slew_repair.tcl
 export CLOCK_SLEW_AIM = 0.18
+# The tree's nets above the registers route on Metal2 to Metal5, as the lane's do: over the lanes on
+# TopMetal1 they read up to 1.3 times their estimated slew in a trial (0.230 ns extracted on a net
+# estimated at 0.175 ns), where the estimate of the lower layers holds. The trunk keeps its own layers.
+export CLOCK_ROUTING_LAYERS = Metal2-Metal5
 export CLOCK_SLEW_BUFFER = sg13g2_buf_4
 # In the same step, delay scan_clk at the APB and host-link muxes until their registers meet the core
 # registers' mean arrival in the shift mode, so that the paths between them need no hold cells for it
