@@ -52,10 +52,12 @@ if {[info exists ::env(REGIONAL_GATE_DELAY_TCL)]} {
 source $::env(CLOCK_BALANCE_TCL)
 
 # The builder holds its slew aim at the register pins only: size up the tree cells whose nets it left
-# over its own aim (nets that end at clock gates), and even the tree out again
+# over its own aim (nets that end at clock gates), even the tree out again, and size up once more what
+# the balancing sized down
 if {[info exists ::env(CLOCK_SLEW_REPAIR_TCL)]} {
     source $::env(CLOCK_SLEW_REPAIR_TCL)
     source $::env(CLOCK_BALANCE_TCL)
+    source $::env(CLOCK_SLEW_REPAIR_TCL)
 }
 
 # Balance the trunk's branches, where the level has a trunk
