@@ -1,11 +1,6 @@
 # Global routing layers
 
-# Clock nets above the registers keep to their own layers, where the level names them
-if {[info exists ::env(CLOCK_ROUTING_LAYERS)]} {
-    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_ROUTING_LAYERS)
-} else {
-    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-}
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Keep more room on Metal2 and Metal3, where the cell pins crowd, and little above them.
 set_global_routing_layer_adjustment Metal2 0.65
