@@ -86,9 +86,10 @@ export CTS_SETUP_MARGIN = 0.3
 export CLOCK_SLEW_REPAIR_TCL = $(COMMON_HOOKS)/clock_slew_repair.tcl
 export MODE_CLOCK_SLEW_REPAIR_TCL = $(COMMON_HOOKS)/clock_slew_repair.tcl
 export CLOCK_SLEW_AIM = 0.18
-# The tree's nets above the registers route on Metal2 to Metal5, as the lane's do: over the lanes on
-# TopMetal1 they read up to 1.3 times their estimated slew in a trial (0.230 ns extracted on a net
-# estimated at 0.175 ns), where the estimate of the lower layers holds. The trunk keeps its own layers.
+# The clock nets but the trunk's route on Metal2 to Metal5, as the lane's do (the trunk routing hook
+# in tools/ holds them there): over the lanes on TopMetal1 they read up to 1.3 times their estimated
+# slew in a trial (0.230 ns extracted on a net estimated at 0.175 ns), where the estimate of the lower
+# layers holds. The trunk's nets keep TopMetal1 and TopMetal2.
 export CLOCK_ROUTING_LAYERS = Metal2-Metal5
 export CLOCK_SLEW_BUFFER = sg13g2_buf_4
 # In the same step, delay scan_clk at the APB and host-link muxes until their registers meet the core
