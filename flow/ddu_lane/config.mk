@@ -76,10 +76,12 @@ export CLOCK_DONT_USE = sg13g2_inv_16 sg13g2_buf_16 sg13g2_inv_8 sg13g2_buf_8
 export CTS_MAX_SKEW = 0.1
 export CTS_SETUP_MARGIN = 0.3
 # The builder's aim (9/10 of the limit, 0.18 ns) holds at the register pins only: after it and the
-# balancing, the tree nets over 0.18 ns on the estimate, which end at clock gates, are sized up and the
-# tree is balanced again. An aim of 0.16 ns sized 33 cells high in the tree and the skew rose to 0.38 ns.
+# balancing, the tree nets over 0.17 ns on the estimate, which end at clock gates, are sized up and the
+# tree is balanced again. The lane's nets lengthen after the tree step as the repairs' cells are
+# legalized among them: at 0.18 ns one net read 0.182 ns on the final layout's estimate and 0.202 ns
+# extracted. An aim of 0.16 ns sized 33 cells high in the tree and the skew rose to 0.38 ns.
 export CLOCK_SLEW_REPAIR_TCL = $(COMMON_HOOKS)/clock_slew_repair.tcl
-export CLOCK_SLEW_AIM = 0.18
+export CLOCK_SLEW_AIM = 0.17
 export CLOCK_SLEW_BUFFER = sg13g2_buf_4
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) $(CTS_TOOL_ARGS)
 # Repair timing only once the port budgets follow the built tree, in the hook.
