@@ -80,12 +80,14 @@ export CLOCK_DONT_USE = sg13g2_inv_16 sg13g2_buf_16 sg13g2_inv_8 sg13g2_buf_8
 export CTS_MAX_SKEW = 0.1
 export CTS_SETUP_MARGIN = 0.3
 # The builder's aim (9/10 of the limit, 0.18 ns) holds at the register pins only: after it and the
-# balancing, the tree nets over 0.18 ns on the estimate are sized up and the tree is balanced again, and
+# balancing, the tree nets over 0.17 ns on the estimate are sized up and the tree is balanced again, and
 # the shift mode's scan_clk wires to the root muxes, which the builder of the functional clocks does not
-# build, are repaired to the same aim in the shift-mode hold step.
+# build, are repaired to the same aim in the shift-mode hold step. At 0.18 ns an APB tree net of
+# 0.179 ns on the final layout's estimate read 0.244 ns extracted: the router took it 570 um on Metal5
+# where the estimate saw some 370 um.
 export CLOCK_SLEW_REPAIR_TCL = $(COMMON_HOOKS)/clock_slew_repair.tcl
 export MODE_CLOCK_SLEW_REPAIR_TCL = $(COMMON_HOOKS)/clock_slew_repair.tcl
-export CLOCK_SLEW_AIM = 0.18
+export CLOCK_SLEW_AIM = 0.17
 # The clock nets but the trunk's route on Metal2 to Metal5, as the lane's do (the trunk routing hook
 # in tools/ holds them there): over the lanes on TopMetal1 they read up to 1.3 times their estimated
 # slew in a trial (0.230 ns extracted on a net estimated at 0.175 ns), where the estimate of the lower
