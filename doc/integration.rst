@@ -10,12 +10,12 @@ clocks, resets and test ports on the south edge. The block has one supply
 the registers and the outcome of requests that meet are given in the interface
 document. This note covers what you need around the block.
 
-The figures in this note come from four sources, all of release 1.2 (run
-record "Release 1.2", built from commit f2a9d36). Release 1.2 has the ports,
-edges, outline and behaviour of releases 1.0 and 1.1; the pins keep their edges
-and regions, but the pin placement put many at other positions along them (pin
-table), the clock insertion is shorter and the power higher than in release
-1.1. "Sign-off" means the sign-off command's full runs of both levels, both
+The figures in this note come from four sources, all of release 1.3 (run
+record "Release 1.3", built from commit 263dd44), but for the drop of each rail,
+which is release 1.2's (run record "Release 1.2"). Release 1.3 has the ports,
+edges, outline and behaviour of releases 1.0 to 1.2; the pins keep their edges
+and regions, with the positions of the pin table. Its clock insertion is longer
+and its power lower than release 1.2's. "Sign-off" means the sign-off command's full runs of both levels, both
 ``SIGNOFF PASS``. "Clock report" means ``make clock-report`` and "clock slew
 check" ``make clock-slew``, each run on the layouts, netlists and parasitics of
 those sign-off runs. "Views" means ``make views`` from the same layouts.
@@ -122,17 +122,21 @@ its ring, six on each side, at x = 250, 680, 1,110, 1,540, 1,970 and 2,400 um
 on the south and north lines and at the same y on the west and east lines, at
 the middle of each line. Feed the ring at least at these points.
 
-.. list-table:: Power and IR drop on the workload (sign-off, typical corner, 1.2 V)
+.. list-table:: Power and IR drop on the workload (sign-off, typical corner, 1.2 V; the rows by
+   rail are release 1.2's)
    :header-rows: 1
 
    * - Figure
      - ``VDD``
      - ``VSS``
-   * - Block power, 4 lanes and the top
-     - 73.15 mW (61.0 mA)
+   * - Block power, 4 lanes and the top (release 1.3)
+     - 69.26 mW (57.7 mA)
      - return of the same current
-   * - of which each lane
-     - 15.87 mW
+   * - of which each lane (release 1.3)
+     - 14.92 mW
+     -
+   * - Worst drop of either rail (release 1.3): top, lane
+     - 0.146%, 0.107%
      -
    * - Drop in the top, ring to the lane pins and cells
      - 0.153% (1.84 mV)
@@ -178,38 +182,38 @@ each domain.
      - Fast max
    * - ``core_clk``
      - func
-     - 2.065
-     - 2.878
-     - 0.843
-     - 1.179
+     - 2.529
+     - 3.204
+     - 0.989
+     - 1.271
    * - ``apb_clk``
      - func
-     - 1.450
-     - 1.818
-     - 0.567
-     - 0.720
+     - 1.531
+     - 1.795
+     - 0.582
+     - 0.703
    * - ``out_clk``
      - func
-     - 1.202
-     - 1.452
-     - 0.475
-     - 0.582
+     - 1.111
+     - 1.249
+     - 0.420
+     - 0.480
    * - ``scan_clk``
      - shift
-     - 2.095
-     - 3.071
-     - 0.880
-     - 1.259
+     - 2.826
+     - 3.532
+     - 1.094
+     - 1.386
 
 Min is the earliest early (derated) arrival and max the latest late arrival,
-with 5% OCV. The block's tree places the SRAM clock pins ahead of the
-registers, within the skew limit. Inside the block the four lane clock pins are
-reached at 0.849 to 0.857 ns (slow) and 0.360 to 0.364 ns (fast), late
-arrivals, a spread of 7 ps and 3 ps between their midway arrivals against the
+with 5% OCV. The block's tree balances the SRAM clock pins with the
+registers, 0.13 ns ahead of their mean. Inside the block the four lane clock
+pins are reached at 0.981 to 0.985 ns (slow) and 0.416 to 0.417 ns (fast), late
+arrivals, a spread of 3 ps and 1 ps between their midway arrivals against the
 specification's 150 ps. The clock report gives insertion, skew and trunk
 balance by region at both corners. Every pin of every tree stays within the
 constraints' clock-path limit of 0.20 ns at every corner in both modes, at most
-0.165 ns at the slow corner (clock slew check).
+0.198 ns at the slow corner (clock slew check).
 
 .. list-table:: ``core_clk`` by region (clock report, slow corner, ns)
    :header-rows: 1
@@ -219,21 +223,21 @@ constraints' clock-path limit of 0.20 ns at every corner in both modes, at most
      - Insertion max
      - Register skew
    * - each lane
-     - 2.065 to 2.072
-     - 2.815 to 2.824
-     - 0.508
+     - 2.594 to 2.597
+     - 3.200 to 3.204
+     - 0.305
    * - solver, behind its gate
-     - 2.216
-     - 2.859
-     - 0.390
+     - 2.600
+     - 3.052
+     - 0.170
    * - rest of the top
-     - 2.168
-     - 2.878
-     - 0.459
+     - 2.529
+     - 3.044
+     - 0.236
    * - whole block
-     - 2.065
-     - 2.878
-     - 0.567
+     - 2.529
+     - 3.204
+     - 0.389
 
 
 Resets
@@ -376,7 +380,7 @@ What was checked
    * - Flat timing across both levels, both modes and corners
      -
      - passed
-     - ``make flat-timing``, run record "Release 1.2"
+     - ``make flat-timing``, run record "Release 1.3"
    * - Insertion, skew, trunk balance, gate enables, both corners
      - passed
      - passed
@@ -392,12 +396,12 @@ What was checked
        from their abstract
      - sign-off
    * - Static IR drop
-     - 0.084%
-     - 0.155%, from the ring
+     - 0.107%
+     - 0.146%, from the ring
      - sign-off
    * - Slew at every clock-tree pin, both modes, slow, typical and fast, limit 0.20 ns
-     - passed, at most 0.175 ns
-     - passed, at most 0.165 ns with the lanes
+     - passed, at most 0.186 ns
+     - passed, at most 0.198 ns with the lanes
      - clock slew check
    * - Slew, capacitance and fanout, data-path slew limit 0.75 ns
      - passed
@@ -410,7 +414,7 @@ What was checked
    * - Scan shift through every chain, final netlists
      - passed
      - passed
-     - run record "Release 1.2"
+     - run record "Release 1.3"
    * - Views and their constraints read alone
      - passed
      - passed
@@ -430,9 +434,9 @@ Not run or not met:
 - The kit's density rules, because neither level has metal fill.
 - The kit's extra DRC rules at the top in its full runs, which the sign-off
   command leaves out over 10,000 cells. The lane's run includes them. A run of
-  its own with them gave 0 markers on release 1.1's layout; on release 1.2's,
-  four of its six decks gave 0 markers and two had not finished when the
-  release landed.
+  its own with them gave 0 markers on release 1.1's layout; on release 1.2's
+  and 1.3's it had not finished when the release landed (run record "Release
+  1.3").
 - Gate-level simulation of the view netlists as files of their own. They have
   the same instances and connections as the netlists that the sign-off command
   simulates, with the ports of a few instances listed in another order.

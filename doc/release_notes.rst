@@ -1,6 +1,74 @@
 Tours-DDU release notes
 =======================
 
+Release 1.3
+-----------
+
+Release 1.3 has the function of releases 1.0 to 1.2, bit for bit at the
+ports, with release 1.2's RTL and synthesized netlists. It builds the clock
+trees to the 0.20 ns clock-path slew limit with the tree builder, on a wire
+model that foretells sign-off's extraction, and balances them, in place of
+release 1.2's slew repair after the tree. Its figures come from a clean
+checkout of commit 263dd44, built by ``make signoff`` and judged by the
+sign-off command's full and release runs (run record "Release 1.3").
+
+What changed:
+
+- The layout flow's estimates come from the kit's extraction rules. ``make
+  clock-wire-model`` compares them with sign-off's extraction on every clock
+  net of both final layouts and fails under 95% within 10%.
+- The tree builder takes the limit at the register pins and balances within
+  0.1 ns without trading skew for timing; the few tree nets that it leaves
+  over 0.17 ns (nets that end at clock gates) are sized up and the tree
+  balanced again. No buffers sit in front of the SRAM clock pins.
+- Local gates stand at their registers: a gate whose registers lie wider than
+  100 um (lane) or 300 um (top) from their centre is copied.
+- The lane's tree is built for the trunk's driver on its clock pin, with the
+  regional gate and two root buffers beside the pin; the top balances against
+  the lane's insertion with that driver.
+- The top's tree nets route on Metal2 to Metal5; the shift mode balances the
+  APB and host-link muxes against the core tree.
+
+.. list-table:: Release 1.2 against release 1.3
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - worst clock-tree pin, slow corner
+     - 0.175 ns after the slew repair
+     - 0.198 ns, trees as built and balanced
+   * - clock nets estimated within 10% of extraction
+     - 85.2% lane, 90.2% top
+     - 98.4% lane, 98.4% top
+   * - lane register skew with SRAM pins / whole block, slow
+     - 0.508 / 0.567 ns
+     - 0.317 / 0.389 ns
+   * - clock buffers, all levels
+     - 64,146 um2, 18.12 mW
+     - 52,587 um2, 14.02 mW
+   * - power on the workload
+     - 73.15 mW
+     - 69.26 mW (target at most 72.2: met)
+   * - placed standard-cell area, all levels
+     - 2,314,901 um2
+     - 2,301,400 um2
+   * - setup slack, lane / top / flat
+     - +0.076 / +0.079 / +0.016 ns
+     - +0.331 / +0.175 / +0.174 ns
+   * - hold slack, lane / top / flat
+     - +0.054 / +0.060 / +0.044 ns
+     - +0.057 / +0.097 / +0.057 ns
+   * - hold cells, a lane / the top
+     - 581 / 846
+     - 634 / 638 (lane target missed)
+   * - gate enables, flat, setup / hold
+     - +0.740 / +0.202 ns
+     - +0.436 / +0.161 ns (target missed)
+   * - core_clk insertion, slow / fast
+     - 2.878 / 1.179 ns
+     - 3.204 / 1.271 ns
+
 Release 1.2
 -----------
 

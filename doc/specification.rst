@@ -1092,10 +1092,17 @@ between but an inverter in the lane, whose enable resets to 1 and which the kit
 builds from a flop with a reset and an inverter. All logic that feeds an enable
 register is an ordinary register-to-register path. The tree builder balances
 the gated branch against the ungated one with the gate as one of its sinks and
-drives the gate's clock pin through some of its buffers; once the gate is joined
-to the clock pin, buffers behind the gate's output give the gated branch that
-delay back, until the mean late arrival of the gated registers at the slow
+may drive the gate's clock pin through some of its buffers; once the gate is
+joined to the clock pin, buffers behind the gate's output give the gated branch
+that delay back, until the mean late arrival of the gated registers at the slow
 corner is within half a buffer of the ungated registers' mean.
+
+In the lane the tree is built with the clock pin driven as the top's trunk drives
+it (a pair buffer, ``sg13g2_buf_16``). The constraints drive it with the
+specification's outside driver, ``sg13g2_buf_2``, which cannot drive a long net
+within the clock-path slew limit, so the regional gate stands beside the clock
+pin, and one ``sg13g2_buf_8`` beside the pin drives the ungated branch and one
+beside the gate the gated branch.
 
 Every register of a local gate lies within a reach of the centre of the
 registers that the gate clocks (Manhattan): 100 um in the lane and 300 um at the
@@ -1111,10 +1118,14 @@ spreads over about 300 um; 300 um splits the dozen gates whose registers reach
 across the column (up to 2,088 um), where 100 um would copy 73 of the 133 gates
 into 254 copies whose enables then needed 500 more repair buffers.
 
-The trees are built to the clock-path slew limit of 0.20 ns as they stand (see
-the timing budgets, Slew limits), balanced within 0.1 ns without trading skew
-for the data paths. The SRAM clock pins are balanced by the tree builder with
-the clock pin insertion of their models, with no buffer of their own.
+The trees are built to the clock-path slew limit of 0.20 ns by the tree
+builder, balanced within 0.1 ns without trading skew for the data paths; the
+few tree cells whose nets the builder leaves over 0.17 ns on its estimate are
+sized up and the tree is balanced again (see the timing budgets, Slew limits).
+The SRAM clock pins are balanced by the tree builder with the clock pin
+insertion of their models, with no buffer of their own. At the top the tree's
+nets route on Metal2 to Metal5, as the lane's do, and the trunk on TopMetal1
+and TopMetal2.
 
 .. list-table:: Insertion budget at the slow corner
    :header-rows: 1

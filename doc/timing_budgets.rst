@@ -26,6 +26,12 @@ Clock          Period (ns)  Setup uncertainty    Hold      Modes
 
 In the lane's shift constraints the clock on the ``core_clk`` pin is named ``scan_clk``, because
 that pin carries the shift clock in this mode. Both modes derate cells and nets by 5% early and late.
+The lane's constraints drive every input, the clock pin too, with ``sg13g2_buf_2``, the
+specification's outside driver, as the sign-off command's constraints check holds them to. In the
+block the clock pin is driven by a pair buffer of the top's trunk (``sg13g2_buf_16``). The lane's tree
+is built with that driver on the pin, and the lane's clock report gives the lane's mean insertion a
+second time with it, which the top's trunk balance reads; balanced against the constraints' driver,
+the top's registers came 0.4 ns late in a trial, and a tree built against it came 0.34 ns deeper.
 
 Slew limits
 -----------
@@ -44,6 +50,21 @@ L is therefore at most L / 1.35 at the typical corner, so 150 ps x 1.35 = 202 ps
 0.20 ns, keeps every clock pin under 150 ps at the typical corner whichever cell drives it. The limit
 applies along the whole tree, from the clock ports through the trunk, the root muxes, the regional
 and local gates and the tree buffers to the flop, latch and SRAM clock pins.
+
+The trees are built to this limit by the tree builder. It reads the constraints' 0.20 ns as its
+limit at the register pins and aims under it: its leaves at 0.154 ns (its own aim, the limit within
+twice the library's pace) and its nets at most at 9/10 of the limit, 0.18 ns, on its estimate. That
+aim holds at the register pins only; nets that end at clock gates' clock pins can come out near the
+limit. After the builder and the balancing, the tree cells whose nets are over 0.17 ns on the estimate
+are sized up and the tree is balanced again (a dozen cells a lane, two at the top in the release
+build). The estimate is the kit's extraction rules (run record "Release 1.3", The wire model of the
+clock nets): on release 1.3's layouts it lies within 10% of sign-off's extraction on the clock nets'
+slews at the share that ``make clock-wire-model`` reports, and the 0.03 ns between the aim and the
+limit covers the 10%, and the lengthening of a tree net when the repairs' cells are legalized among
+the tree's cells after the tree step, which took one lane net from 0.178 ns on the estimate after the
+tree step to 0.182 ns on the final layout and 0.202 ns extracted at an aim of 0.18 ns. ``make
+clock-slew`` judges every clock pin of the final layouts. Release 1.2 aimed at 0.12 ns because the
+platform's wire values read a leaf net 1.6 times low.
 
 The data-path limit is a tenth of the shortest period (``core_clk``, 7.5 ns), 0.75 ns. The library
 is characterized for input transitions from 0.019 to 2.507 ns, so the limit lies well inside the

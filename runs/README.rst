@@ -390,3 +390,63 @@ says otherwise. WNS and TNS are core_clk setup slack in ns.
      - 0 DRC markers
      - 34,133
      - 637,658
+   * - 2026-12-26-release-1.3, trial: wire model alone, skew bound 0.2 ns (T1)
+     - ddu_lane
+     - final layout, flow's extraction; register and SRAM skew 0.352 ns
+     - 0.000 (slack 0.468)
+     - 0.000
+     - n/a
+     - n/a
+     - not run
+     - n/a
+     - n/a
+   * - 2026-12-26-release-1.3, trial: balanced without timing, 0.3 ns setup in hand (T3)
+     - ddu_lane
+     - final layout, flow's extraction; skew 0.248 ns
+     - 0.000 (slack 0.362)
+     - 0.000
+     - n/a
+     - n/a
+     - not run
+     - n/a
+     - 418,141
+   * - 2026-12-26-release-1.3, trial: lane clock pin driven by sg13g2_buf_16 in the constraints (T7)
+     - ddu_lane
+     - sign-off stopped: constraints check 18 of 20
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - n/a
+     - n/a
+   * - 2026-12-26-release-1.3, attempt: hold margin 0.08 ns (A2)
+     - ddu_lane
+     - sign-off slack alone; 595 hold cells
+     - 0.000 (slack 0.437)
+     - 0.000
+     - 0.030
+     - n/a
+     - not run
+     - n/a
+     - n/a
+   * - 2026-12-26-release-1.3 (263dd44)
+     - ddu_lane
+     - full sign-off, SIGNOFF PASS
+     - 0.000 (slack 0.331)
+     - 0.000
+     - 0.057
+     - as at global route
+     - 0 DRC markers
+     - 27,220
+     - 418,134
+   * - 2026-12-26-release-1.3 (263dd44)
+     - tours_ddu
+     - full sign-off, SIGNOFF PASS
+     - 0.000 (slack 0.175)
+     - 0.000
+     - 0.097
+     - as at global route
+     - 0 DRC markers
+     - 33,266
+     - 628,864
