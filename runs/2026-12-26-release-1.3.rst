@@ -46,7 +46,7 @@ and from the lane's release run::
 
     SIGNOFF PASS ddu_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-The top's release run is given in the section Release runs below. Every own check of ``make signoff``
+Both release runs passed (section Release runs). Every own check of ``make signoff``
 passed (flat timing, clock report, gated share, TopMetal2, hold cells, utilization, scan shift of both
 final netlists, four-state checks, pin antennas, cell breakdown, clock slew, clock wire model), and
 every selftest saw its bad inputs fail.
@@ -443,17 +443,19 @@ Release runs
     PASS  record       37 of 37 items passed
     SIGNOFF PASS ddu_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-The top's release run was started at 11:26 beside the own checks; at landing it had passed every
-check that had ended (among them routing, macros and corners) and was in its DRC. Its verdict is
-not part of this landing and is given in the closing note of the release where it came in time.
+and ``signoff run signoff/tours_ddu.toml --release``, started at 11:26 beside the own checks,
+passed in 34 minutes::
+
+    PASS  record       38 of 38 items passed
+    SIGNOFF PASS tours_ddu: 31 passed; not applicable: frozen, rebuilt, faults
 
 The top's DRC with the kit's extra rules
 ----------------------------------------
 
 ``make signoff-top-extra-rules`` was started on the final top layout at 10:02 beside the full runs.
 The sign-off command runs its six decks four at a time and reads their reports when all have
-ended. At 11:41, after 99 minutes, one deck (``extra0``) had ended and made way for ``extra3``,
-and ``extra1``, ``extra2``, ``extra3`` and ``extra4`` were running, with ``extra5`` waiting; no
-marker count had been read. The run was still going when the release landed: it is a check not
-finished, and it stays listed with the time it had. Release 1.2's layout had four of six decks at 0
-markers after 3 hours and 15 minutes; release 1.1's passed with 0 markers in 118 minutes.
+ended. At 12:03, after two hours, one deck (``extra0``) had ended and made way for ``extra3``, and
+``extra1``, ``extra2``, ``extra3`` and ``extra4`` were running, with ``extra5`` waiting; no marker
+count had been read. The run was still going when the release landed: it is a check not finished,
+and it stays listed with the time it had. Release 1.2's layout had four of six decks at 0 markers
+after 3 hours and 15 minutes; release 1.1's passed with 0 markers in 118 minutes.
