@@ -71,11 +71,11 @@ ci: model-test function-lane function-top flow-ci early-lane early-top
 SIGNOFF_OUT := build/signoff
 OWN_CHECKS := flat-timing clock-report check-gated-share check-topmetal2 hold-cells check-utilization \
     scan-sim-final-lane scan-sim-final-top xcheck xcheck-final-lane xcheck-final-top check-pin-antenna \
-    cell-breakdown clock-slew clock-wire-model
+    cell-breakdown clock-slew clock-wire-model check-scan-top
 OWN_SELFTESTS := flat-timing-selftest clock-report-selftest check-gated-share-selftest check-topmetal2-selftest \
     hold-cells-selftest scan-sim-final-lane-selftest scan-sim-final-top-selftest xcheck-selftest \
     xcheck-final-lane-selftest xcheck-final-top-selftest check-pin-antenna-selftest cell-breakdown-selftest \
-    clock-slew-selftest clock-wire-model-selftest
+    clock-slew-selftest clock-wire-model-selftest check-scan-selftest
 
 .PHONY: signoff signoff-lane signoff-top own-checks own-selftests
 signoff: signoff-lane signoff-top

@@ -11,7 +11,13 @@ which the cases were reasoned through and nothing was run. Rows R3-1 to R3-8
 come from a third review, of the plan as changed after the second. Rows R4-1
 to R4-6 come from a review of the built and signed-off design, and of the two
 changes that followed it (the kept entry and the idle flag taken from the
-gated clock), made on the same terms.
+gated clock), made on the same terms. Rows R5-1 to R5-6 come from a review of
+the scan chain plan of release 1.4 (the specification's Scan section), made
+with the specification alone before the chains were built: the four cases
+asked for (a chain across each pair of clock trees in shift, the capture cycle
+after the last shift, a lane's chain behind the top's flops, a reset during
+shift) were reasoned through and held for the chains themselves, and the
+chain sizes and test time were checked; nothing was run.
 
 Testbench runs are named by their run name. Model tests are the tests of the
 reference model, which ``make model-test`` runs. Layout runs are the records in
@@ -349,6 +355,74 @@ reference model, which ``make model-test`` runs. Layout runs are the records in
        case reloads from the stored word.
      - testbench scoreboard (written from the changed text, it checks every
        write-back word)
+   * - R5-1
+     - The lockup latch at each lane's ``scan_in`` sends its bit at the
+       falling edge, half a period after the rising edge, where the lane's
+       own constraints take ``scan_in`` at most 4.0 ns (functional) or 20 ns
+       (shift) after the edge, as from a register. The premise of the lane's
+       budget is false for these 12 pins, and the plan did not show that the
+       lane's side still fits.
+     - moderate
+     - The latch stays, since the plan puts one at every change of clock
+       tree, a lane's partition included. The specification (Scan) states
+       the half-period launch and that the lane keeps its budgets, because
+       its scan inputs reach their first flop well inside what it keeps; the
+       real arrival is timed at the top against the lane's views and in flat
+       timing.
+     - top sign-off timing and ``make flat-timing`` of the release build
+       (``runs/`` record of release 1.4)
+   * - R5-2
+     - The capture cycle (``scan_en`` at 0) belongs to neither mode, and the
+       plan did not say what selects the root clock muxes and the reset
+       synchronizers' bypass. If either followed ``scan_en``, the capture
+       would clear the core logic through the reset or clock nothing.
+     - moderate
+     - The specification (Scan) states that the root muxes and the bypass
+       select on ``scan_mode`` alone (as the RTL's clock mux and reset
+       synchronizer do), and how a capture cycle runs.
+     - RTL (``ddu_clock_mux``, ``ddu_reset_sync``); no capture run
+   * - R5-3
+     - No timing mode covers a capture edge: the captured bits of the
+       crossings between the ``core_clk``, ``apb_clk`` and ``out_clk`` trees,
+       which ``scan_clk`` reaches through different roots, and the
+       ``scan_en`` tree's changes, are timed nowhere.
+     - moderate
+     - Not fixed: the requirements name two modes, which are the ones timed.
+       The specification (Scan) says that a capture edge is timed in neither,
+       that the crossings' captured bits are for the pattern generator to
+       mask, and that the test program changes ``scan_en`` with ``scan_clk``
+       low. Listed as a known weakness in the README.
+     - none; open
+   * - R5-4
+     - "Timed as they stand" cannot hold for latches between asynchronous
+       domains (the solver into ``apb_clk``, ``apb_clk`` into ``out_clk``)
+       or for ``scan_out[15]``, which chain 15 ends on an ``out_clk`` flop,
+       if they are taken as half-cycle paths.
+     - moderate
+     - The specification (Scan) says which bound of the functional
+       constraints each falls under: the crossings' one-period bound without
+       hold from ``core_clk`` into ``apb_clk`` and from ``out_clk`` to the
+       ``core_clk``-based ``scan_out`` budget, and the common edges of
+       ``apb_clk`` and ``out_clk``.
+     - top sign-off timing of the release build
+   * - R5-5
+     - "Ungated ``core_clk`` flops" (4,074) conflicts with the gated share
+       (about 190 top flops behind no gate): read literally, the segments
+       could not be built, and every passage between local gates would need
+       a latch.
+     - minor
+     - The specification (Scan) defines a flop's branch by the regional gate
+       that it passes, local gates included in the ungated branch, which the
+       tree builder balances, so passages between local gates need no latch.
+     - ``make check-scan-top`` (branch changes and their latches)
+   * - R5-6
+     - The Clock gating section gave the lane's ungated branch 66 flops,
+       fewer than the 64-bit held weight word, ``wt_ready`` and the enable
+       register with the rest of its list.
+     - minor
+     - Count corrected from the release 1.2 netlist: 474 flops on the
+       ungated branch, 16 of them behind no local gate.
+     - the lane's stitching report and ``make check-gated-share``
 
 One claim was checked and not taken as a fault. It held that zero hold credit
 on the detector inputs, against a 4.4 ns clock latency at L0, needs about eight

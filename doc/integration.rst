@@ -284,36 +284,61 @@ selects ``scan_clk``, every clock gate is held open and the reset synchronizers
 are bypassed. In the functional mode hold both at 0. Scan data is shifted on
 the rising edge.
 
-.. list-table:: Scan chains (layout flow's stitching, make place-lane and make place-top)
+.. list-table:: Scan chains (layout flow's stitching at make place-top, counted by make check-scan-top on the final layouts)
    :header-rows: 1
 
    * - Chains
      - Ports
      - Flops per chain
      - Lockup latches
-   * - lane *n* (0 to 3), three chains each
-     - ``scan_in[3n+2:3n]``, ``scan_out[3n+2:3n]``
-     - 981 each
-     - one in the third chain, from the gated to the ungated branch
-   * - top, ``core_clk`` domain
+   * - 0 to 11: a segment of the top's ungated ``core_clk`` flops, then
+       lane *n*'s chain *j* (k = 3n + j)
+     - ``scan_in[k]``, ``scan_out[k]``
+     - 1,097: 116 of the top and 981 of the lane
+     - one at the top between the segment and the lane's ``scan_in[j]``;
+       the third chain of each lane has the lane's own, between its gated
+       and ungated branches
+   * - 12, 13: the top's ungated ``core_clk`` flops
      - ``scan_in[13:12]``, ``scan_out[13:12]``
-     - 2,606 each
-     - one in chain 13, where it passes into the solver's gated branch
-   * - top, ``apb_clk`` domain
+     - 1,096 each
+     - none
+   * - 14: ungated ``core_clk`` flops, then the solver's gated branch
      - ``scan_in[14]``, ``scan_out[14]``
-     - 471
-     - none
-   * - top, ``out_clk`` domain
+     - 1,096
+     - one, into the solver's branch
+   * - 15: the solver's gated branch, then ``apb_clk``, then ``out_clk``
      - ``scan_in[15]``, ``scan_out[15]``
-     - 93
-     - none
+     - 1,096
+     - two, one at each change of tree
 
-The chains are stitched by placement, so the order of the flops within a chain
-follows the layout, and the final netlist is the reference for it. The longest
-chain takes 2,606 shift cycles. The scan shift simulation of the final
-netlists (``make scan-sim-final-top``) passes every chain. The SRAM macros'
-BIST ports are tied off inside their wrappers, so memory test goes through the
-functional ports.
+A lane's chain leaves the block at the top's ``scan_out[k]`` straight from the
+lane's ``scan_out[j]``. The chains are stitched by placement, so the order of
+the flops within a chain follows the layout, and the final netlist is the
+reference for it. The segment ahead of each lane chain is made of the top's
+flops nearest that lane pin and ends beside it.
+
+.. list-table:: Test time of one pattern (shift cycles of the longest chain and one capture cycle, at 25 MHz)
+   :header-rows: 1
+
+   * - Release
+     - Longest chain
+     - Cycles
+     - Time
+   * - 1.3
+     - 2,606 flops (top chains 12 and 13)
+     - 2,607
+     - 104.3 us
+   * - 1.4
+     - 1,097 flops (chains 0 to 11)
+     - 1,098
+     - 43.9 us
+
+Scan-in of the next pattern overlaps scan-out of the last, so a test of *P*
+patterns takes about *P* times the figure above plus one chain's unload. The
+scan shift simulation of the final netlists (``make scan-sim-final-top``)
+shifts a random pattern through every chain and compares every bit. The SRAM
+macros' BIST ports are tied off inside their wrappers, so memory test goes
+through the functional ports.
 
 
 Bring-up sequence

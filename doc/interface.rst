@@ -130,7 +130,8 @@ Top-level ports
      - in
      - 16
      - ``scan_clk``
-     - chain inputs, [3n+2:3n] for lane n, [15:12] for the top
+     - chain inputs: [3n+2:3n] reach lane n's chains behind a segment of the
+       top's flops, [15:12] the top's own chains (specification, Scan)
    * - ``scan_out``
      - out
      - 16

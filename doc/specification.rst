@@ -758,7 +758,8 @@ A lane's regional gate (``ddu_clock_gate``, an ``sg13g2_slgcp_1``, with its test
 enable on ``scan_mode``) is the first cell behind its ``core_clk`` pin. L0, L1,
 the weight-write capture and buffer, the held weight word, ``wt_ready``, the
 ``cfg_init`` and configuration captures and the gate's enable register are on
-the ungated branch (66 flops). Everything else is behind the gate.
+the ungated branch (474 flops in the release 1.2 netlist, 16 of them behind no
+local gate either). Everything else is behind the gate.
 
 The gate is open while any of these holds:
 
@@ -1266,19 +1267,137 @@ the top's comes out of the top's share.
 Scan
 ----
 
-Each lane carries three scan chains on ``scan_in[2:0]`` and ``scan_out[2:0]``,
-and the top four on its own flops, 16 in all. Lane *n* uses ``scan_in[3n+2:3n]``
-and ``scan_out[3n+2:3n]`` of the top, and the top's own chains use
-``scan_in[15:12]`` and ``scan_out[15:12]``. The scan outputs are tied low in the
-RTL, and the chains are stitched by placement after the first global placement,
-balanced in length within each level. The local gates that synthesis infers
-have no test enable, so the layout flow replaces each by an ``sg13g2_slgcp_1``
-with its test enable on ``scan_en``.
+The block has 16 scan chains, one on each pair of ``scan_in[k]`` and
+``scan_out[k]``, shifted by ``scan_clk`` at 25 MHz in mode ``shift``. The test
+time of a pattern follows the longest chain, so the chains are balanced over
+the whole block, not within each level alone.
 
-Where a chain passes from one clock branch to another (the ungated and the
-gated branch of a lane, or the ``core_clk``, ``apb_clk`` and ``out_clk`` trees
-at the top) a lockup latch (``sg13g2_dllrq_1``, transparent while its clock is
-low, reset tied off) is placed between them. No chain ends on the first stage
-of a synchronizer, because that flop can capture a changing asynchronous input
-and at the end of a chain it would drive ``scan_out`` directly. ``scan_en``
-gets its own buffer tree.
+Each lane carries three chains of its own flops on its ``scan_in[2:0]`` and
+``scan_out[2:0]``, balanced within the lane; they form the second part of the
+block's chains ``3n`` to ``3n+2`` for lane *n*. The top's own flops (one ``core_clk``
+domain with the solver's gated branch, the ``apb_clk`` domain and the
+``out_clk`` domain) are shared over all 16 chains. Here a flop's branch is the
+regional gate that its clock passes (the lane's gate, or the solver's at the
+top), and the ungated branch of a tree is all that passes none, local gates
+included: the tree builder balances the flops behind the local gates of one
+branch with the rest of that branch, so a chain passes between them with no
+latch.
+
+* Chain ``k`` from 0 to 11 (lane *n* = k / 3, its chain *j* = k mod 3) runs
+  from the top's ``scan_in[k]`` through a segment of the top's ungated
+  ``core_clk`` flops, then a lockup latch, into lane *n*'s ``scan_in[j]``,
+  through the lane's chain, and out of lane *n*'s ``scan_out[j]`` straight to
+  the top's ``scan_out[k]``. The segment is made of the ungated flops of
+  lane *n*'s own write-back queue and candidate FIFO, which stand opposite
+  the lane, nearest that lane pin, walked from the pin outwards, each time to
+  the nearest flop not yet taken, and threaded the other way, so that it ends
+  beside the pin. Segments bound to flops of other units pulled the queues and
+  FIFOs away from their lanes in a trial placement.
+* Chains 12 to 15 run from ``scan_in[k]`` to ``scan_out[k]`` through the rest
+  of the top's flops only: the ungated ``core_clk`` flops, then the solver's
+  gated branch, then ``apb_clk``, then ``out_clk``, each branch walked in
+  placement order (every other one backwards, so that it starts near where
+  the last one stopped), and the whole cut into four equal chains.
+
+The sizes follow from the flop counts at stitching. With *F* scan flops in
+the block, a chain should hold *F* / 16 of them. Each segment ahead of a lane
+chain of length *L* holds round(*F* / 16) - *L* flops, and the four top chains
+share the rest equally, so that no two chains differ by more than two flops. With the release 1.2 netlists (2,943
+scan flops a lane, in three chains of 981, and 5,776 at the top: 4,074
+ungated ``core_clk``, 1,138 behind the solver's gate, 471 ``apb_clk`` and 93
+``out_clk``), *F* is 17,548, the segments hold 116 flops, chains 0 to 11 hold
+1,097 and chains 12 to 15 hold 1,096 each. A pattern then takes 1,097 shift
+cycles and one capture cycle (43.9 us at 25 MHz) where one of 2,606 chains
+took 104.3 us. The layout flow stitches the chains after the first global
+placement and prints each chain's length and lockup latches; the block's
+limit is 1,150 flops in any chain.
+
+Where a chain passes from one clock tree or branch to another, a lockup latch
+(``sg13g2_dllrq_1``, transparent while its clock is low, reset tied off)
+stands between the last flop of the one and the first of the other. It is
+clocked from the net that clocks that last flop and placed beside it. The
+changes are:
+
+* in a lane, between its ungated and its gated branch (the lane's own latch);
+* at the top, between the ungated ``core_clk`` flops and the solver's gated
+  branch, between the solver's branch and ``apb_clk``, and between
+  ``apb_clk`` and ``out_clk``, wherever a cut of chains 12 to 15 joins them;
+* at each lane's partition: on each of chains 0 to 11 between the top's
+  segment and the lane pin, with the latch clocked from the segment's last
+  flop's net.
+
+A lane's chain ends at its ``scan_out`` pin, which drives the top's
+``scan_out[k]`` with no top flop behind it, so no latch is needed there.
+
+In shift mode every domain's root mux selects ``scan_clk``, so every tree
+above carries the same clock with a different insertion. The latch holds the
+launching flop's bit through the high phase of its own clock, in which that
+flop launches the next bit, and passes it at the falling edge; the next flop
+takes it at the following rising edge of its own clock. A capturing clock
+that lags or leads the latch's clock by less than half a period (20 ns) thus
+neither takes the new bit a cycle early nor misses the held one. A lockup
+latch adds no shift cycle.
+
+In the functional mode a latch and the flop after it are a half-cycle path
+into a scan input that ``scan_en`` = 0 deselects; the library's scan-data
+checks carry no condition, so the timer times these paths as the functional
+constraints define them. Inside one clock (the lane's own latch, the top's
+``core_clk`` flops into the solver's branch, a segment into a lane) the latch
+launches at the falling edge and the next flop captures at the next rising
+one. Between the asynchronous domains the crossings' bounds of the
+functional constraints hold: one ``core_clk`` period and no hold check from
+the solver's branch into ``apb_clk``, and from the ``out_clk`` flop that ends
+chain 15 to ``scan_out[15]``, whose budget counts from ``core_clk``;
+``apb_clk`` into ``out_clk`` is timed over their common edges. The latch at
+a lane's pin sends its bit half a period after the rising edge, where the
+lane's own constraints, written for a register at the top, take its
+``scan_in`` at most 4.0 ns (functional) or 20 ns (shift) after the edge. The
+lane's scan inputs reach their first flop in well under the time that the
+lane keeps inside, so the lane keeps those budgets, and the real arrival is
+timed at the top against the lane's timing views and in the flat timing
+across both levels.
+
+The root muxes and the reset synchronizers' bypass select on ``scan_mode``
+alone, and the regional gates of the lanes take ``scan_mode`` as their test
+enable. A capture cycle (``scan_mode`` at 1 and ``scan_en`` at 0 for one
+``scan_clk`` edge) thus keeps every tree on ``scan_clk`` and the resets direct,
+and loads each flop from its functional input, with the local gates and the
+solver's gate following their functional enables; the latches are then
+transparent again in the low phase before the first shift edge and pass the
+captured bit of the flop ahead of them, so the chain shifts out the captured
+values in order. The requirements name two modes, functional and scan shift,
+and these are the modes that are timed: a capture edge is timed in neither.
+Within one tree it has the shift mode's hold (the tree below each root mux is
+the same in both modes); between the ``core_clk``, ``apb_clk`` and
+``out_clk`` trees, which ``scan_clk`` reaches through different roots, the
+captured bits of the crossings are not timed and are for the pattern
+generator to mask, and the test program changes ``scan_en`` with
+``scan_clk`` low, half a period (20 ns) from either edge, which the
+``scan_en`` tree is not timed against. The reset synchronizers are bypassed
+in shift mode, so a reset port acts on its flops at once: a reset asserted
+during shift clears the flops that it reaches and the test program reloads
+the chains after it; the latches have no reset and follow the flop ahead of
+them while their clock is low, and the next shift replaces their bit. The
+test program keeps the resets released while it shifts.
+
+No chain ends on a synchronizer stage ahead of its last (a first stage, or
+the second stage of the top's three-stage synchronizers), because such a
+stage must feed only the next one; a first stage can capture a changing
+asynchronous input, and at the end of a chain it would drive ``scan_out``
+directly. For the same reason no lockup latch or lane pin follows one. The
+stitching moves such a flop back into its segment. The local
+gates that synthesis infers have no test enable, so the layout flow replaces
+each by an ``sg13g2_slgcp_1`` with its test enable on ``scan_en``.
+``scan_en`` gets its own buffer tree.
+
+The scan outputs are tied low in the RTL, and every chain, with its segments
+and latches, is made by the layout flow, so the RTL's port connections (lane
+*n* on the top's ``scan_in[3n+2:3n]`` and ``scan_out[3n+2:3n]``, the top's
+``scan_out[15:12]`` tied low) hold only until stitching. The scan shift
+simulation of each level's final netlist (the top's with the lanes' final
+netlists) shifts a random pattern through every chain and compares it bit for
+bit at the outputs. The scan check of both final layouts traces every chain
+from port to port, counts its flops and lockup latches (a chain through a lane
+with the lane's chain as the lane's own check counts it), and holds the
+chains to the limit of 1,150 flops and within 2% of one another; the lane's
+floorplan check does the same on its placed layout.

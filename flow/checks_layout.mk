@@ -162,6 +162,51 @@ hold-cells-selftest: flow/scripts/count_hold_cells.tcl tests/layout/bad_hold_cel
 CHECKS_LANE_NETLIST = $(CHECKS_LANE_RESULTS)/6_final.v
 CHECKS_TOP_NETLIST = $(CHECKS_TOP_RESULTS)/6_final.v
 
+# Scan chains of both final layouts (specification, Scan): every chain traced port to port with its flops
+# and lockup latches counted, no chain over 1,150 flops, all 16 of the block within 2% of the longest.
+# The lane's check writes its chains' lengths, which the top's check counts where a chain passes a lane.
+SCAN_CHAIN_LIMIT := 1150
+SCAN_CHAIN_SPREAD_PCT := 2
+SCAN_LANE_CHAINS := $(CHECKS_DIR)/scan_chains_lane.txt
+scan_check = CHECK_DATABASE=$(1) SCAN_CHAIN_LIMIT=$(SCAN_CHAIN_LIMIT) SCAN_CHAIN_SPREAD_PCT=$(SCAN_CHAIN_SPREAD_PCT)
+scan_check_lane = $(call layout_make,ddu_lane) run NUM_CORES=$(CHECKS_THREADS) LOG_DIR=$(CHECKS_DIR)/logs \
+    RUN_SCRIPT=$(CURDIR)/flow/scripts/check_scan.tcl RUN_LOG_NAME_STEM=$(2) $(call scan_check,$(1)) \
+    SCAN_CHAIN_COUNT=3 CHECK_CHAIN_FILE=$(SCAN_LANE_CHAINS)
+scan_check_top = $(call checks_run,flow/scripts/check_scan.tcl,$(2)) $(call scan_check,$(1)) SCAN_CHAIN_COUNT=16 \
+    CHECK_CHAIN_FILE=$(CHECKS_DIR)/$(2)_chains.txt SCAN_PARTITION_CHECKED=$(SCAN_LANE_CHAINS)
+
+.PHONY: check-scan-lane check-scan-top check-scan-selftest
+check-scan-lane: flow/scripts/check_scan.tcl flow/scripts/scan_trace.tcl
+	@$(call checks_need,$(CHECKS_LANE_DATABASE))
+	@mkdir -p $(CHECKS_DIR)
+	$(call scan_check_lane,$(CHECKS_LANE_DATABASE),scan_check_lane)
+
+check-scan-top: check-scan-lane
+	@$(call checks_need,$(CHECKS_TOP_DATABASE))
+	$(call scan_check_top,$(CHECKS_TOP_DATABASE),scan_check_top)
+
+# Three faults that the top's check must catch: a lane's lockup latch bypassed in a copy of the top, a
+# limit of 1,000 flops a chain, and the lane's chain lengths missing
+SCAN_CHECK_BAD_DIR := $(CHECKS_DIR)/scan_check_selftest
+check-scan-selftest: check-scan-lane tests/layout/bad_scan.tcl
+	@$(call checks_need,$(CHECKS_TOP_DATABASE))
+	rm -rf $(SCAN_CHECK_BAD_DIR)
+	mkdir -p $(SCAN_CHECK_BAD_DIR)
+	$(call checks_run,tests/layout/bad_scan.tcl,scan_check_selftest_write) TOP_DATABASE=$(CHECKS_TOP_DATABASE) \
+	    BAD_SCAN_DIR=$(SCAN_CHECK_BAD_DIR) > $(SCAN_CHECK_BAD_DIR)/write.log 2>&1
+	grep '^bad scan: ' $(SCAN_CHECK_BAD_DIR)/write.log
+	@$(call checks_expect_failure,scan check selftest lockup_bypassed,\
+	    $(call scan_check_top,$(SCAN_CHECK_BAD_DIR)/lockup_bypassed.odb,scan_check_selftest_bypassed),\
+	    $(SCAN_CHECK_BAD_DIR)/lockup_bypassed.log,^check: FAIL scan: chain 0 crosses .* without a lockup latch)
+	@$(call checks_expect_failure,scan check selftest limit_1000,\
+	    $(call scan_check_top,$(CHECKS_TOP_DATABASE),scan_check_selftest_limit) SCAN_CHAIN_LIMIT=1000,\
+	    $(SCAN_CHECK_BAD_DIR)/limit_1000.log,^check: FAIL scan: the longest chain holds .* over 1000)
+	@$(call checks_expect_failure,scan check selftest lane_lengths_missing,\
+	    $(call scan_check_top,$(CHECKS_TOP_DATABASE),scan_check_selftest_missing) \
+	    SCAN_PARTITION_CHECKED=$(SCAN_CHECK_BAD_DIR)/missing.txt,\
+	    $(SCAN_CHECK_BAD_DIR)/lane_lengths_missing.log,^check: FAIL scan: 4 partitions, and no chain lengths)
+	@echo "PASS scan check selftest: every fault was caught"
+
 .PHONY: scan-sim-final-lane scan-sim-final-top
 scan-sim-final-lane scan-sim-final-top: SIM_THREADS = $(CHECKS_THREADS)
 scan-sim-final-lane: $(SIM_CELLS)

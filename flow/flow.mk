@@ -223,7 +223,7 @@ include tools/equiv.mk
 # with an output's buffer moved away from its pin, one with a detector pin on the east edge and one with
 # a lockup latch bypassed, and passes only when the check fails on each for that fault.
 .PHONY: check-floorplan-lane check-floorplan-selftest
-check-floorplan-lane: $(LANE_PLACED) flow/scripts/check_floorplan.tcl
+check-floorplan-lane: $(LANE_PLACED) flow/scripts/check_floorplan.tcl flow/scripts/scan_trace.tcl
 	$(call layout_make,ddu_lane) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_floorplan.tcl \
 	    RUN_LOG_NAME_STEM=3_3_place_check
 
@@ -239,7 +239,8 @@ check_bad_floorplan = status=0; \
 	    echo "floorplan selftest: FAIL, $(1) was not caught (exit $$status)"; exit 1; \
 	fi
 
-check-floorplan-selftest: $(LANE_PLACED) flow/scripts/check_floorplan.tcl flow/scripts/write_bad_floorplans.tcl
+check-floorplan-selftest: $(LANE_PLACED) flow/scripts/check_floorplan.tcl flow/scripts/scan_trace.tcl \
+    flow/scripts/write_bad_floorplans.tcl
 	rm -rf $(BAD_FLOORPLAN_DIR)
 	mkdir -p $(BAD_FLOORPLAN_DIR)
 	$(call layout_make,ddu_lane) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_bad_floorplans.tcl \

@@ -42,12 +42,14 @@ lef = "build/flow/ddu_lane/abstract/ddu_lane.lef"
 gds = "build/flow/ddu_lane/results/ihp-sg13g2/ddu_lane/base/6_final.gds"
 lib = { slow = "build/flow/ddu_lane/abstract/ddu_lane_slow.lib", typical = "build/flow/ddu_lane/abstract/ddu_lane_typ.lib", fast = "build/flow/ddu_lane/abstract/ddu_lane_fast.lib" }
 
-# Scan chains are stitched in the layout flow
+# Scan chains are stitched in the layout flow, which also puts a segment of the top's flops and a lockup
+# latch ahead of each lane's scan input; in the functional mode the lane's own scan_en = 0 deselects that
+# input at its first flop, so the lanes' scan inputs are compared held at 0
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0, scan_mode = 0, "u_lane*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan flops are swapped in after the floorplan and stitched after global placement"
+reason = "the scan flops are swapped in after the floorplan and stitched after global placement, with the top's segments and lockup latches ahead of the lanes' scan inputs"
 
 # Scan lockup latches
 [[allow]]

@@ -379,123 +379,7 @@ if {$straps == 0} {
 }
 
 # Trace the scan chains
-proc is_scan_flop {inst} {
-    return [expr {[$inst findITerm SCD] ne "NULL" && [$inst findITerm SCE] ne "NULL"}]
-}
-proc is_pass_cell {inst} {
-    set cell [[$inst getMaster] getName]
-    return [expr {[string match sg13g2_buf_* $cell] || [string match sg13g2_inv_* $cell]}]
-}
-proc is_inverter {inst} {
-    return [string match sg13g2_inv_* [[$inst getMaster] getName]]
-}
-
-proc is_lockup_latch {inst} {
-    return [string match sg13g2_dllrq_* [[$inst getMaster] getName]]
-}
-
-# Follow a scan net through buffers, inverters and lockup latches to the scan inputs and scan outputs that
-# it reaches, with the latches passed on the way. Placement rebuffers long nets with pairs of inverters,
-# so these count as part of the chain.
-proc scan_loads {net {latches {}}} {
-    set loads {}
-    foreach bterm [$net getBTerms] {
-        if {[string match scan_out* [$bterm getName]]} { lappend loads [list port $bterm $latches] }
-    }
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        set pin [[$iterm getMTerm] getName]
-        if {$pin eq "SCD" && [is_scan_flop $inst]} {
-            lappend loads [list flop $inst $latches]
-        } elseif {[is_pass_cell $inst] || ($pin eq "D" && [is_lockup_latch $inst])} {
-            set passed [expr {[is_lockup_latch $inst] ? [concat $latches [list $inst]] : $latches}]
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend loads {*}[scan_loads [$output getNet] $passed]
-                }
-            }
-        }
-    }
-    return $loads
-}
-
-# Find the clock branch of a clock pin: the regional gate that it passes, or the ungated branch
-proc clock_branch {iterm} {
-    for {set step 0} {$step < 32} {incr step} {
-        set net [$iterm getNet]
-        if {$net eq "NULL"} { return "none" }
-        if {[llength [$net getBTerms]]} { return "ungated" }
-        set driver "NULL"
-        foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal]} { set driver $candidate }
-        }
-        if {$driver eq "NULL"} { return "none" }
-        set inst [$driver getInst]
-        set cell [[$inst getMaster] getName]
-        if {[string match *lgcp* $cell]} {
-            foreach pattern $::env(SCAN_BRANCH_GATES) {
-                if {[string match $pattern [$inst getName]]} { return [$inst getName] }
-            }
-            set iterm [$inst findITerm CLK]
-        } elseif {[is_pass_cell $inst]} {
-            set iterm [$inst findITerm A]
-        } else {
-            return "ungated"
-        }
-    }
-    return "none"
-}
-
-# Check a lockup latch between two neighbours on different branches: clocked from the launching flop's
-# branch, and never held in reset
-proc lockup_fault {latch launch} {
-    set clock_branch [clock_branch [$latch findITerm GATE_N]]
-    set launch_branch [clock_branch [$launch findITerm CLK]]
-    if {$clock_branch ne $launch_branch} {
-        return "[$latch getName] is clocked from $clock_branch, not from the launching branch $launch_branch"
-    }
-    set reset_net [[$latch findITerm RESET_B] getNet]
-    set tied 0
-    if {$reset_net ne "NULL"} {
-        if {[$reset_net getSigType] eq "POWER"} { set tied 1 }
-        foreach candidate [$reset_net getITerms] {
-            if {[$candidate isOutputSignal] && [string match sg13g2_tiehi [[[$candidate getInst] getMaster] getName]]} {
-                set tied 1
-            }
-        }
-    }
-    if {!$tied} {
-        return "[$latch getName] has RESET_B not tied high"
-    }
-    return ""
-}
-
-# Follow a scan enable back through buffers and inverters to its port, which it must reach uninverted
-proc scan_enable_root {iterm} {
-    set inversions 0
-    for {set step 0} {$step < 32} {incr step} {
-        set net [$iterm getNet]
-        if {$net eq "NULL"} { return "" }
-        foreach bterm [$net getBTerms] {
-            return [expr {$inversions % 2 ? "inverted [$bterm getName]" : [$bterm getName]}]
-        }
-        set driver "NULL"
-        foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal]} { set driver $candidate }
-        }
-        if {$driver eq "NULL" || ![is_pass_cell [$driver getInst]]} { return "" }
-        if {[is_inverter [$driver getInst]]} { incr inversions }
-        set iterm [[$driver getInst] findITerm A]
-    }
-    return ""
-}
-
-set chained [dict create]
-set lengths {}
-set enable_faults 0
-set branch_faults 0
-set crossings 0
+source [file join [file dirname [info script]] scan_trace.tcl]
 set scan_failures [llength $failures]
 set scan_inputs 0
 foreach bterm [$block getBTerms] {
@@ -504,79 +388,13 @@ foreach bterm [$block getBTerms] {
 if {$scan_inputs != $chain_count} {
     fail scan "$scan_inputs scan inputs where the lane has $chain_count chains"
 }
-for {set index 0} {$index < $chain_count} {incr index} {
-    set in_term [$block findBTerm "scan_in\[$index\]"]
-    set out_name "scan_out\[$index\]"
-    if {$in_term eq "NULL" || [$block findBTerm $out_name] eq "NULL" || [$in_term getNet] eq "NULL"} {
-        fail scan "chain $index has no connected scan_in and scan_out ports"
-        continue
-    }
-    set net [$in_term getNet]
-    set flops {}
-    set launch ""
-    set end ""
-    while 1 {
-        set loads [scan_loads $net]
-        if {[llength $loads] != 1} {
-            fail scan "chain $index forks or breaks after [llength $flops] flops ([llength $loads] scan loads on [$net getName])"
-            break
-        }
-        lassign [lindex $loads 0] kind object latches
-        if {$kind eq "flop" && $launch ne ""} {
-            set from [clock_branch [$launch findITerm CLK]]
-            set to [clock_branch [$object findITerm CLK]]
-            if {$from ne $to} {
-                incr crossings
-                set fault ""
-                if {[llength $latches] == 0} {
-                    set fault "chain $index crosses from $from to $to between [$launch getName] and\
-                        [$object getName] without a lockup latch"
-                } elseif {[llength $latches] > 1} {
-                    set fault "chain $index crosses from $from to $to between [$launch getName] and\
-                        [$object getName] through [llength $latches] lockup latches"
-                } else {
-                    set fault [lockup_fault [lindex $latches 0] $launch]
-                }
-                if {$fault ne "" && [incr branch_faults] <= 10} {
-                    fail scan $fault
-                }
-            }
-        }
-        if {$kind eq "port"} {
-            set end [$object getName]
-            break
-        }
-        if {[dict exists $chained [$object getName]]} {
-            fail scan "chain $index reaches [$object getName] a second time"
-            break
-        }
-        dict set chained [$object getName] $index
-        lappend flops $object
-        if {[scan_enable_root [$object findITerm SCE]] ne "scan_en"} {
-            if {[incr enable_faults] <= 10} {
-                fail scan "[$object getName] takes its scan enable from elsewhere than scan_en"
-            }
-        }
-        set launch $object
-        set net [[$object findITerm Q] getNet]
-    }
-    if {$end eq ""} continue
-    if {$end ne $out_name} {
-        fail scan "chain $index from scan_in\[$index\] ends at $end"
-    }
-    if {[llength $flops] && [string match *stage1* [[lindex $flops end] getName]]} {
-        fail scan "chain $index ends on the synchronizer stage [[lindex $flops end] getName]"
-    }
-    lappend lengths [llength $flops]
-    puts "check: chain $index has [llength $flops] flops, [[lindex $flops 0] getName] to [[lindex $flops end] getName]"
-}
-
-if {$branch_faults > 10} {
-    fail scan "[expr {$branch_faults - 10}] more branch changes without a proper lockup latch"
-}
-if {$enable_faults > 10} {
-    fail scan "[expr {$enable_faults - 10}] more flops whose scan enable is not scan_en"
-}
+set ::scan_chain_ports {}
+for {set index 0} {$index < $chain_count} {incr index} { lappend ::scan_chain_ports $index }
+set ::scan_partitions {}
+scan_trace $block
+set chained $::scan_chained
+set lengths $::scan_lengths
+set crossings $::scan_crossings
 
 # Check that every flop is on a chain
 set registers [all_registers -edge_triggered -cells]

@@ -63,9 +63,18 @@ export TIE_MAX_LOADS = 8
 export TIE_MERGE_DISTANCE = 40
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_HOOKS)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins.tcl
+# The top's own flops fill four chains of their own on scan_in[15:12] and a segment ahead of each lane
+# chain, so that every one of the block's 16 chains holds about a 16th of its scan flops (specification,
+# Scan). The segments are the ungated core_clk flops of the lane's own write-back queue and candidate
+# FIFO, which stand opposite the lane, nearest each of its pins; the lane's chain lengths come from the
+# lane's own stitching report.
 export SCAN_CHAINS = 4
 export SCAN_BRANCH_GATES = u_solver_gate.u_cell
 export SCAN_FIRST_PORT = 12
+export SCAN_PARTITION_MASTER = ddu_lane
+export SCAN_SEGMENT_ROOT = u_core_clk_mux.u_cell
+export SCAN_SEGMENT_UNITS = g_queue[%d]. g_cand[%d].
+export SCAN_PARTITION_CHAINS = $(LANE_BUILD)/reports/ihp-sg13g2/ddu_lane/base/scan_chains.txt
 
 # Clock tree
 # The trunk is built by script ahead of the tree builder, which then builds the top's own trees below it.
