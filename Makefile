@@ -92,11 +92,17 @@ signoff-top: $(TOP_FINAL) signoff-lane
 	$(SIGNOFF) run signoff/tours_ddu.toml -j $(JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/tours_ddu
 
 # The top's DRC with the kit's extra rules, which the full run leaves out at this size, from a copy of
-# the top's configuration with only that setting changed
+# the top's configuration with only that setting changed. The lanes' own full runs check them with the
+# extra rules; the top's run takes each lane as a black box only where the lane's last full run passed
+# on the lane layout built now, and otherwise streams the four lanes in and runs every rule over them
+# flat (release 1.2 and 1.3, started while the lane's run had emptied its folder: over three hours).
+# So it starts only after make signoff-lane has passed, and never beside a run of the lane.
 TOP_EXTRA_RULES_CONFIG := build/signoff-config/tours_ddu.toml
 
 .PHONY: signoff-top-extra-rules
 signoff-top-extra-rules: $(TOP_FINAL)
+	$(PYTHON) flow/scripts/lane_run_passed.py $(SIGNOFF_OUT)/ddu_lane/report.json \
+	    build/flow/ddu_lane/results/ihp-sg13g2/ddu_lane/base/6_final.gds
 	mkdir -p $(dir $(TOP_EXTRA_RULES_CONFIG))
 	sed -e 's/^extra_rules = false$$/extra_rules = true/' signoff/tours_ddu.toml > $(TOP_EXTRA_RULES_CONFIG)
 	grep -q '^extra_rules = true$$' $(TOP_EXTRA_RULES_CONFIG)
