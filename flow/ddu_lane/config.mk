@@ -95,6 +95,11 @@ export LOCAL_GATE_NAME = local_gate_copy
 # Buffers behind the regional gate for the delay that its move to the clock pin takes from the gated branch
 export REGIONAL_GATE_DELAY_TCL = $(COMMON_HOOKS)/regional_gate_delay.tcl
 export REGIONAL_GATE_DELAY_BUFFER = sg13g2_buf_2
+# The repair after the tree gives the clock gates' enables 0.5 ns of setup and 0.1 ns of hold beyond the
+# other paths' margins (see post_cts.tcl)
+export GATE_ENABLE_CLOCK = core_clk
+export GATE_ENABLE_SETUP_MARGIN = 0.5
+export GATE_ENABLE_HOLD_MARGIN = 0.1
 export POST_CTS_TCL = $(COMMON_HOOKS)/post_cts.tcl
 # The tree is built with the clock pin driven by the top's trunk pair buffer (sg13g2_buf_16), as in the
 # block, and the lane's clock report gives its insertion with that driver too, which the top balances

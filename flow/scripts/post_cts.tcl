@@ -78,8 +78,29 @@ if {[info exists ::env(CLOCK_DONT_USE)] && $::env(CLOCK_DONT_USE) ne ""} {
     unset_dont_use $::env(CLOCK_DONT_USE)
 }
 
+# Where the level asks for it, hold the clock gates' enables to GATE_ENABLE_SETUP_MARGIN (ns) of the period
+# and GATE_ENABLE_HOLD_MARGIN of hold more than the constraints for this repair alone, so that the repair
+# gives them that much more in hand than the other paths: the gate's clock arrives ahead of its registers',
+# and the flow's margin alone left them the block's thinnest group (release 1.3, flat: +0.436 ns setup,
+# +0.161 ns hold). The bounds are taken off again after the repair, with the group that they replaced.
+set gate_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ sg13g2_*lgcp_1"] -filter "lib_pin_name == GATE"]
+set gate_margins [expr {[info exists ::env(GATE_ENABLE_SETUP_MARGIN)] && [llength $gate_pins]}]
+if {$gate_margins} {
+    set gate_period [get_property [get_clocks $::env(GATE_ENABLE_CLOCK)] period]
+    set_max_delay [expr {$gate_period - $::env(GATE_ENABLE_SETUP_MARGIN)}] -to $gate_pins
+    set_min_delay $::env(GATE_ENABLE_HOLD_MARGIN) -to $gate_pins
+    puts "post-cts: [llength $gate_pins] gate enables repaired to $::env(GATE_ENABLE_SETUP_MARGIN) ns of setup and $::env(GATE_ENABLE_HOLD_MARGIN) ns of hold beyond the constraints"
+}
+
 # Repair setup with the level's margin in hand, and hold
 repair_timing -setup_margin $::env(CTS_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -match_cell_footprint -verbose
+
+if {$gate_margins} {
+    unset_path_exceptions -to $gate_pins
+    group_path -name gate_enable -to $gate_pins
+    report_checks -path_group gate_enable -path_delay max -format end -group_path_count 3 -digits 3
+    report_checks -path_group gate_enable -path_delay min -format end -group_path_count 3 -digits 3
+}
 
 # Legalize the repair cells
 detailed_placement
