@@ -1274,11 +1274,11 @@ the whole block, not within each level alone.
 
 Each lane carries three chains of its own flops on its ``scan_in[2:0]`` and
 ``scan_out[2:0]``, balanced within the lane; they form the second part of the
-block's chains ``3n`` to ``3n+2`` for lane *n*. The top's own flops (one ``core_clk``
-domain with the solver's gated branch, the ``apb_clk`` domain and the
-``out_clk`` domain) are shared over all 16 chains. Here a flop's branch is the
-regional gate that its clock passes (the lane's gate, or the solver's at the
-top), and the ungated branch of a tree is all that passes none, local gates
+block's chains ``3n`` to ``3n+2`` for lane *n*. The top's own flops (one
+``core_clk`` domain with the solver's gated branch, the ``apb_clk`` domain and
+the ``out_clk`` domain) are shared over all 16 chains. Here a flop's branch is
+the regional gate that its clock passes (the lane's gate, or the solver's at
+the top), and the ungated branch of a tree is all that passes none, local gates
 included: the tree builder balances the flops behind the local gates of one
 branch with the rest of that branch, so a chain passes between them with no
 latch.
@@ -1299,18 +1299,22 @@ latch.
   placement order (every other one backwards, so that it starts near where
   the last one stopped), and the whole cut into four equal chains.
 
-The sizes follow from the flop counts at stitching. With *F* scan flops in
-the block, a chain should hold *F* / 16 of them. Each segment ahead of a lane
-chain of length *L* holds round(*F* / 16) - *L* flops, and the four top chains
-share the rest equally, so that no two chains differ by more than two flops. With the release 1.2 netlists (2,943
-scan flops a lane, in three chains of 981, and 5,776 at the top: 4,074
-ungated ``core_clk``, 1,138 behind the solver's gate, 471 ``apb_clk`` and 93
-``out_clk``), *F* is 17,548, the segments hold 116 flops, chains 0 to 11 hold
-1,097 and chains 12 to 15 hold 1,096 each. A pattern then takes 1,097 shift
-cycles and one capture cycle (43.9 us at 25 MHz) where one of 2,606 chains
-took 104.3 us. The layout flow stitches the chains after the first global
-placement and prints each chain's length and lockup latches; the block's
-limit is 1,150 flops in any chain.
+The sizes follow from the flop counts at stitching. With *F* scan flops in the
+block, a chain should hold *F* / 16 of them. Each segment ahead of a lane chain
+of length *L* holds round(*F* / 16) - *L* flops, and the four top chains share
+the rest equally, so that no two chains differ by more than two flops. With the
+release 1.2 netlists (2,943 scan flops a lane, in three chains of 981, and
+5,776 at the top: 4,074 ungated ``core_clk``, 1,138 behind the solver's gate,
+471 ``apb_clk`` and 93 ``out_clk``), *F* is 17,548, the segments hold 116
+flops, chains 0 to 11 hold 1,097 and chains 12 to 15 hold 1,096 each. A pattern
+then takes 1,097 shift cycles and one capture cycle (43.9 us at 25 MHz) where
+one of 2,606 chains took 104.3 us. The layout flow stitches the lane's chains
+after the first global placement and the top's after the main one, so that the
+chains pull no top unit away from where its function places it; each of the
+top's chains takes the flops of one clock net (a local gate's, or a tree's
+root) in a row, along the placement, so that neighbours share their clock
+except where one net ends. The flow prints each chain's length and lockup
+latches; the block's limit is 1,150 flops in any chain.
 
 Where a chain passes from one clock tree or branch to another, a lockup latch
 (``sg13g2_dllrq_1``, transparent while its clock is low, reset tied off)

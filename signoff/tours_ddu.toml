@@ -49,7 +49,7 @@ lib = { slow = "build/flow/ddu_lane/abstract/ddu_lane_slow.lib", typical = "buil
 hold = { scan_en = 0, scan_mode = 0, "u_lane*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan flops are swapped in after the floorplan and stitched after global placement, with the top's segments and lockup latches ahead of the lanes' scan inputs"
+reason = "the scan flops are swapped in after the floorplan and stitched after the main global placement, with the top's segments and lockup latches ahead of the lanes' scan inputs"
 
 # Scan lockup latches
 [[allow]]

@@ -74,34 +74,65 @@ proc scan_clock_branch {iterm gates} {
 # Order a list of flops along a Hilbert curve, which keeps neighbours close also where a branch is sparse
 # or clustered. The core is cut into square tiles along its long side, each walked from its south-west
 # to its south-east corner, so that each tile ends where the next begins.
-proc scan_order {flops core} {
+proc hilbert_key {x y core} {
     set long_x [expr {[$core dx] >= [$core dy]}]
     set tile [expr {double(min([$core dx], [$core dy]))}]
     set size 1024
+    set along [expr {$long_x ? $x - [$core xMin] : $y - [$core yMin]}]
+    set across [expr {$long_x ? $y - [$core yMin] : $x - [$core xMin]}]
+    set index [expr {int($along / $tile)}]
+    set u [expr {min($size - 1, max(0, int(($along - $index * $tile) / $tile * $size)))}]
+    set v [expr {min($size - 1, max(0, int($across / $tile * $size)))}]
+    set distance 0
+    for {set step [expr {$size / 2}]} {$step > 0} {set step [expr {$step / 2}]} {
+        set ru [expr {($u & $step) > 0}]
+        set rv [expr {($v & $step) > 0}]
+        incr distance [expr {$step * $step * ((3 * $ru) ^ $rv)}]
+        if {!$rv} {
+            if {$ru} {
+                set u [expr {$size - 1 - $u}]
+                set v [expr {$size - 1 - $v}]
+            }
+            lassign [list $v $u] u v
+        }
+    }
+    return [expr {$index * $size * $size + $distance}]
+}
+
+proc scan_order {flops core} {
     set keyed {}
     foreach inst $flops {
         lassign [$inst getLocation] x y
-        set along [expr {$long_x ? $x - [$core xMin] : $y - [$core yMin]}]
-        set across [expr {$long_x ? $y - [$core yMin] : $x - [$core xMin]}]
-        set index [expr {int($along / $tile)}]
-        set u [expr {min($size - 1, max(0, int(($along - $index * $tile) / $tile * $size)))}]
-        set v [expr {min($size - 1, max(0, int($across / $tile * $size)))}]
-        set distance 0
-        for {set step [expr {$size / 2}]} {$step > 0} {set step [expr {$step / 2}]} {
-            set ru [expr {($u & $step) > 0}]
-            set rv [expr {($v & $step) > 0}]
-            incr distance [expr {$step * $step * ((3 * $ru) ^ $rv)}]
-            if {!$rv} {
-                if {$ru} {
-                    set u [expr {$size - 1 - $u}]
-                    set v [expr {$size - 1 - $v}]
-                }
-                lassign [list $v $u] u v
-            }
-        }
-        lappend keyed [list $inst [expr {$index * $size * $size + $distance}]]
+        lappend keyed [list $inst [hilbert_key $x $y $core]]
     }
     return [lmap entry [lsort -integer -index 1 $keyed] { lindex $entry 0 }]
+}
+
+# Order a list of flops group by group, the flops of one clock net (one local gate's, or the root's) in a
+# row, the groups along the curve by their centres and each group's flops along the curve, so that the
+# neighbours of a chain share their clock net but where one group ends
+proc scan_order_by_clock_net {flops core} {
+    set groups {}
+    foreach inst $flops {
+        dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set keyed {}
+    dict for {net members} $groups {
+        set sx 0.0
+        set sy 0.0
+        foreach inst $members {
+            lassign [$inst getLocation] x y
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+        }
+        set n [llength $members]
+        lappend keyed [list $members [hilbert_key [expr {int($sx / $n)}] [expr {int($sy / $n)}] $core]]
+    }
+    set ordered {}
+    foreach entry [lsort -integer -index 1 $keyed] {
+        lappend ordered {*}[scan_order [lindex $entry 0] $core]
+    }
+    return $ordered
 }
 
 # A flop that must not stand last before a change of branch or at the end of a chain: a synchronizer
@@ -132,7 +163,11 @@ proc scan_order_domain {flops gates block root} {
     set forward 1
     foreach entry [lsort -integer -decreasing -index 1 $sizes] {
         set branch [lindex $entry 0]
-        set walk [scan_order [dict get $branches $branch] [$block getCoreArea]]
+        if {[info exists ::env(SCAN_ORDER_BY_CLOCK_NET)] && $::env(SCAN_ORDER_BY_CLOCK_NET)} {
+            set walk [scan_order_by_clock_net [dict get $branches $branch] [$block getCoreArea]]
+        } else {
+            set walk [scan_order [dict get $branches $branch] [$block getCoreArea]]
+        }
         lappend ordered {*}[expr {$forward ? $walk : [lreverse $walk]}]
         set forward [expr {!$forward}]
         puts "scan: $root branch $branch has [lindex $entry 1] flops"

@@ -61,7 +61,13 @@ export PLACE_DENSITY = 0.65
 export POST_RESIZE_TCL = $(COMMON_HOOKS)/tie_merge.tcl
 export TIE_MAX_LOADS = 8
 export TIE_MERGE_DISTANCE = 40
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_HOOKS)/scan_stitch.tcl
+# The top's chains are stitched after the main placement, so that they pull no unit away from where its
+# function places it, and each chain takes the flops of one clock net in a row, so that its neighbours
+# share their clock but where one net ends (run record "Release 1.4": stitched after the first
+# placement, the chains held its arrangement and moved the APB registers 600 um from their ports;
+# ordered along the curve alone, they took 520 hold cells at scan data pins)
+export POST_GLOBAL_PLACE_TCL = $(COMMON_HOOKS)/scan_stitch.tcl
+export SCAN_ORDER_BY_CLOCK_NET = 1
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins.tcl
 # The top's own flops fill four chains of their own on scan_in[15:12] and a segment ahead of each lane
 # chain, so that every one of the block's 16 chains holds about a 16th of its scan flops (specification,
