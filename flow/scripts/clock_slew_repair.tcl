@@ -6,6 +6,8 @@
 # and the nets behind the gates are left to this step. The aim stays under the constraints' clock-path
 # limit, since routing adds to the slews that placement estimates. The top's trunk is left as built.
 set slew_aim $::env(CLOCK_SLEW_AIM)
+# A lower aim for the nets of some clocks (CLOCK_SLEW_CLOCK_AIMS: pairs of a clock and its aim, in ns)
+set ::clock_slew_aims [expr {[info exists ::env(CLOCK_SLEW_CLOCK_AIMS)] ? $::env(CLOCK_SLEW_CLOCK_AIMS) : {}}]
 set slew_buffer $::env(CLOCK_SLEW_BUFFER)
 set ::clock_slew_ladders {
     {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -55,7 +57,12 @@ for {set round 1} {$round <= 12} {incr round} {
             set worst $slew
             set worst_cell "[$inst getName] ($master)"
         }
-        if {$slew <= $slew_aim} continue
+        set aim $slew_aim
+        foreach clock [get_property $pin clocks] {
+            set name [get_name $clock]
+            if {[dict exists $::clock_slew_aims $name]} { set aim [expr {min($aim, [dict get $::clock_slew_aims $name])}] }
+        }
+        if {$slew <= $aim} continue
         set larger [next_size $master]
         if {$larger ne "" && ![$inst isDoNotTouch]} {
             $inst swapMaster [[ord::get_db] findMaster $larger]

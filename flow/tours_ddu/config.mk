@@ -103,6 +103,10 @@ export CTS_SETUP_MARGIN = 0.3
 export CLOCK_SLEW_REPAIR_TCL = $(COMMON_HOOKS)/clock_slew_repair.tcl
 export MODE_CLOCK_SLEW_REPAIR_TCL = $(COMMON_HOOKS)/clock_slew_repair.tcl
 export CLOCK_SLEW_AIM = 0.17
+# The APB tree's long branches to the east-edge registers read up to 0.199 ns extracted at that aim (trial
+# S4), where every other tree stayed under 0.187 ns; at an aim of 0.16 for all trees the core tree lost its
+# balance (a branch 0.3 ns late, skew 0.458 ns). So the APB tree alone is aimed lower.
+export CLOCK_SLEW_CLOCK_AIMS = apb_clk 0.155
 # The clock nets but the trunk's route on Metal2 to Metal5, as the lane's do (the trunk routing hook
 # in tools/ holds them there): over the lanes on TopMetal1 they read up to 1.3 times their estimated
 # slew in a trial (0.230 ns extracted on a net estimated at 0.175 ns), where the estimate of the lower
