@@ -207,6 +207,16 @@ check-scan-selftest: check-scan-lane tests/layout/bad_scan.tcl
 	    $(SCAN_CHECK_BAD_DIR)/lane_lengths_missing.log,^check: FAIL scan: 4 partitions, and no chain lengths)
 	@echo "PASS scan check selftest: every fault was caught"
 
+# The top's antenna diodes, each with its net, driver, receivers and routed length by layer (a report for
+# the run record, written beside the other layout checks)
+.PHONY: antenna-diodes
+antenna-diodes: flow/scripts/antenna_diodes.py
+	@$(call checks_need,$(CHECKS_TOP_RESULTS)/6_final.def)
+	@mkdir -p $(CHECKS_DIR)
+	$(CHECKS_PYTHON) flow/scripts/antenna_diodes.py $(CHECKS_TOP_RESULTS)/6_final.def $(CHECKS_DIR)/antenna_diodes.txt \
+	    $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(LANE_ABSTRACT)/ddu_lane.lef
+	cat $(CHECKS_DIR)/antenna_diodes.txt
+
 .PHONY: scan-sim-final-lane scan-sim-final-top
 scan-sim-final-lane scan-sim-final-top: SIM_THREADS = $(CHECKS_THREADS)
 scan-sim-final-lane: $(SIM_CELLS)
