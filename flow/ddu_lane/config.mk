@@ -122,6 +122,8 @@ export CASE_REPAIR_PORTS = scan_mode scan_en
 export CASE_REPAIR_SLEW_MARGIN = 40
 export CASE_REPAIR_WIRE_UM = 300
 export PRE_GLOBAL_ROUTE_TCL = $(LANE_FLOW)/pre_global_route.tcl
+# The design repair after global routing keeps 10% under each pin's capacitance limit (see that hook)
+export ROUTE_CAP_MARGIN = 10
 
 # Finishing
 # Fill without decap cells, which break Metal1 spacing (M1.b) beside the cells.

@@ -31,3 +31,10 @@ puts "diodes: $diodes antenna diodes at the lane's inputs"
 detailed_placement
 global_connect
 check_placement
+
+# Keep the design repair after global routing ROUTE_CAP_MARGIN percent under each pin's capacitance limit.
+# The SRAMs' outputs allow 64 fF, and the estimate of global routing reads a long net lower than sign-off's
+# extraction: a weight SRAM output with 337 um of wire to its one buffer read 65.3 fF at sign-off (release
+# 1.4's first build) while the repair, with no margin, left it.
+set ::env(CAP_MARGIN) $::env(ROUTE_CAP_MARGIN)
+puts "repair after global routing with a capacitance margin of $::env(CAP_MARGIN)%"
