@@ -1,6 +1,75 @@
 Tours-DDU release notes
 =======================
 
+Release 1.4 (in preparation)
+----------------------------
+
+Main holds the changes of release 1.4, with the function, the RTL and the
+synthesized netlists of release 1.3. It is declared once the top's DRC with
+the kit's extra rules has run to its end on its build's top layout; the
+figures below come from the build recorded in the run record "Release 1.4".
+
+What changed:
+
+- Scan: the top's 5,776 flops are shared over all 16 chains, a segment of
+  116 flops of each lane's own write-back queue and candidate FIFO ahead of
+  every lane chain and the rest in the top's four chains across its clock
+  domains, with a lockup latch at each change of clock tree or branch and at
+  each lane pin (specification, Scan). Every chain holds 1,096 or 1,097 flops
+  (2,606 before), so a pattern takes 1,098 cycles at 25 MHz, 43.9 us, where it
+  took 104.3 us. The top's chains are stitched after the main placement, each
+  chain taking one clock net's flops in a row. ``make check-scan-top`` traces
+  every chain of both final layouts and counts its flops and latches.
+- Gate enables: the repair after the lane's tree holds the clock gates'
+  enables 0.5 ns inside the period and 0.1 ns beyond hold for that repair.
+- Clock slew: the APB tree's sizing aims at 0.155 ns; the lane's repair after
+  global routing keeps 10% under each pin's capacitance limit.
+- The top's DRC with the extra rules starts only once the lane's full run has
+  passed on the lane layout built, so the lanes are taken as black boxes
+  (started beside the full runs in releases 1.2 and 1.3, it checked them flat
+  and did not end).
+
+.. list-table:: Release 1.3 against the build for release 1.4 (commit 1a0b604)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Build for 1.4
+   * - longest scan chain; shift and capture cycles of a pattern
+     - 2,606 flops; 2,607
+     - 1,097 flops; 1,098
+   * - lockup latches, top / a lane
+     - 1 / 1
+     - 15 / 1
+   * - gate enables flat, setup / hold
+     - +0.436 / +0.161 ns
+     - +0.703 / +0.204 ns (target +0.740 / +0.202: setup missed)
+   * - worst clock-tree pin, lane / top
+     - 0.186 / 0.198 ns
+     - 0.188 / 0.197 ns (target 0.19: missed at the top)
+   * - antenna diodes at the top
+     - 10
+     - 8, each traced
+   * - setup, lane / top / flat
+     - +0.331 / +0.175 / +0.174 ns
+     - +0.492 / +0.287 / +0.252 ns
+   * - hold, lane / top / flat; hold cells a lane / top
+     - +0.057 / +0.097 / +0.057 ns; 634 / 638
+     - +0.056 / +0.066 / +0.056 ns; 621 / 373
+   * - placed standard-cell area, all levels
+     - 2,301,400 um2
+     - 2,308,951 um2 (target: missed)
+   * - power on the workload
+     - 69.26 mW
+     - 69.74 mW (target 69.5: missed)
+   * - skew with SRAM pins, lane / block
+     - 0.317 / 0.389 ns
+     - 0.312 / 0.447 ns
+
+Open before the release: the top's DRC with the kit's extra rules on this
+build's layout, and the four missed targets above, listed in
+``signoff/pending``.
+
 Release 1.3
 -----------
 

@@ -137,15 +137,22 @@ Crossings
 The crossings between ``core_clk`` and ``apb_clk`` (configuration and status handshakes with held
 data) and between ``core_clk`` and ``out_clk`` (the output FIFO's Gray pointers and words, and the
 crossing resets) are bounded in both directions to 7.5 ns, the faster period of each pair, with
-``-ignore_clock_latency`` and no hold check. There is no path between ``apb_clk`` and ``out_clk``.
+``-ignore_clock_latency`` and no hold check. The only path between ``apb_clk`` and ``out_clk`` is
+scan chain 15's lockup latch into the scan data pin of its first ``out_clk`` flop, which ``scan_en``
+= 0 deselects in this mode; the constraints leave it timed over the two clocks' common edges
+(specification, Scan).
 
 Scan shift
 ----------
 
 In shift mode every port of the top has 10 ns outside in each direction, a quarter of the
 ``scan_clk`` period. The lane's ports get 20 ns each way, the top's 10 ns plus 10 ns for its wiring
-between the test ports on the south edge and the lanes. The functional clock ports, which the root
-muxes hold off in this mode, get no budget.
+between the test ports on the south edge and the lanes. Since release 1.4 a lane's ``scan_in`` comes
+from a lockup latch at the end of a segment of the top's flops, which sends its bit half a period
+after the edge (20 ns here, 3.75 ns in the functional mode, against the lane's 4.0 ns): the lane
+keeps its budgets, whose inside share its scan inputs use only in part, and the top's sign-off and
+the flat timing time the real arrival against the lane's views (specification, Scan). The
+functional clock ports, which the root muxes hold off in this mode, get no budget.
 
 Gate enables
 ------------

@@ -450,3 +450,133 @@ says otherwise. WNS and TNS are core_clk setup slack in ns.
      - 0 DRC markers
      - 33,266
      - 628,864
+   * - 2026-12-26-release-1.4, release 1.3's top layout: DRC with the kit's extra rules
+     - tours_ddu
+     - drc alone, lanes as black boxes: PASS, 106 minutes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 markers (862 rules)
+     - n/a
+     - n/a
+   * - 2026-12-26-release-1.4, trial S1: segments of the nearest flops, stitched after the first placement
+     - tours_ddu
+     - full sign-off: FAIL equiv, rtl (lanes' scan inputs compared), record; all else passed
+     - 0.000 (slack 0.448)
+     - 0.000
+     - 0.092
+     - as at global route
+     - 0 DRC markers
+     - n/a
+     - 637,513 (flow)
+   * - 2026-12-26-release-1.4, trial S2: stitched after the main placement
+     - tours_ddu
+     - final layout, flow's extraction; skew 0.372 ns, 803 hold cells
+     - 0.000 (slack 0.235)
+     - 0.000
+     - 0.095
+     - n/a
+     - not run
+     - n/a
+     - 627,068
+   * - 2026-12-26-release-1.4, trial S3: segments by unit, after the first placement
+     - tours_ddu
+     - final layout; clock slew 0.233 ns on the APB tree (sign-off extraction)
+     - 0.000 (slack 0.470)
+     - 0.000
+     - 0.095
+     - n/a
+     - not run
+     - n/a
+     - 635,994
+   * - 2026-12-26-release-1.4, trial S4: by unit, after the main placement, by clock net
+     - tours_ddu
+     - final layout; skew 0.193 ns, 672 hold cells, APB tree 0.199 ns
+     - 0.000 (slack 0.256)
+     - 0.000
+     - 0.103
+     - n/a
+     - not run
+     - n/a
+     - 626,848
+   * - 2026-12-26-release-1.4, attempt C1: every tree aimed at 0.16 ns (with S4)
+     - tours_ddu
+     - final layout; clock slew 0.186 ns, skew 0.458 ns
+     - 0.000 (slack 0.349)
+     - 0.000
+     - 0.092
+     - n/a
+     - not run
+     - n/a
+     - 625,026
+   * - 2026-12-26-release-1.4, attempt C2: APB tree aimed at 0.155 ns (with S4)
+     - tours_ddu
+     - final layout; clock slew 0.1887 ns, skew 0.213 ns, 230 hold cells
+     - 0.000 (slack 0.210)
+     - 0.000
+     - 0.096
+     - n/a
+     - not run
+     - n/a
+     - 624,667
+   * - 2026-12-26-release-1.4, attempt G1: builder's cells moved ahead of 49 local gates
+     - ddu_lane
+     - clock tree; gate enables +0.779 ns, skew 0.425 ns
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - n/a
+     - n/a
+   * - 2026-12-26-release-1.4, attempt G2: gate enables repaired 0.5 / 0.1 ns in hand
+     - ddu_lane
+     - final layout; gate enables +1.053 / +0.212 ns, 621 hold cells
+     - 0.000 (slack 0.440)
+     - 0.000
+     - 0.081
+     - n/a
+     - not run
+     - n/a
+     - +1,490 on release 1.3
+   * - 2026-12-26-release-1.4, attempt G3: gate enables repaired 0.35 / 0.1 ns in hand
+     - ddu_lane
+     - final layout; gate enables +0.546 ns
+     - 0.000 (slack 0.461)
+     - 0.000
+     - 0.078
+     - n/a
+     - not run
+     - n/a
+     - +2,325 on release 1.3
+   * - 2026-12-26-release-1.4, first build (efc7159)
+     - ddu_lane
+     - full sign-off: FAIL electrical (an SRAM output at 65.3 fF against 64)
+     - 0.000 (slack 0.393)
+     - 0.000
+     - 0.063
+     - as at global route
+     - 0 DRC markers
+     - n/a
+     - 419,624
+   * - 2026-12-26-release-1.4, build of 1a0b604
+     - ddu_lane
+     - full sign-off, SIGNOFF PASS; release run PASS
+     - 0.000 (slack 0.492)
+     - 0.000
+     - 0.056
+     - as at global route
+     - 0 DRC markers
+     - 27,176
+     - 419,638
+   * - 2026-12-26-release-1.4, build of 1a0b604
+     - tours_ddu
+     - full sign-off, SIGNOFF PASS
+     - 0.000 (slack 0.287)
+     - 0.000
+     - 0.066
+     - as at global route
+     - 0 DRC markers (extra rules not run)
+     - 32,953
+     - 630,399

@@ -22,18 +22,18 @@ ddu_lane,bench_lane3_wb_merges,0
 ddu_lane,bench_lane_pixels_per_kcycle,1000
 ddu_lane,bench_solver_occupancy_pct,94
 ddu_lane,bench_writeback_to_weights_cycles,49
-ddu_lane,cell_area_um2,418134
+ddu_lane,cell_area_um2,419638
 ddu_lane,core_area_um2,1.27224e+06
 ddu_lane,die_area_um2,1.29408e+06
 ddu_lane,excepted_endpoints,0
 ddu_lane,exceptions,4
-ddu_lane,hold_slack_ns,0.056911
+ddu_lane,hold_slack_ns,0.055941
 ddu_lane,period_ns,7.5
-ddu_lane,power_mw,14.9218
-ddu_lane,setup_slack_ns,0.331178
+ddu_lane,power_mw,14.964
+ddu_lane,setup_slack_ns,0.491941
 ddu_lane,synth_cells,21278
 ddu_lane,timed_endpoints,14254
-ddu_lane,wire_length_um,1.61713e+06
+ddu_lane,wire_length_um,1.61587e+06
 tours_ddu,bench_lane0_gate_records,357
 tours_ddu,bench_lane0_gate_stopped_cycles,1072
 tours_ddu,bench_lane0_gate_wake_cycles,16
@@ -57,16 +57,16 @@ tours_ddu,bench_lane3_wb_merges,0
 tours_ddu,bench_lane_pixels_per_kcycle,1000
 tours_ddu,bench_solver_occupancy_pct,94
 tours_ddu,bench_writeback_to_weights_cycles,49
-tours_ddu,cell_area_um2,628864
+tours_ddu,cell_area_um2,630399
 tours_ddu,core_area_um2,6.74228e+06
 tours_ddu,die_area_um2,7.10569e+06
-tours_ddu,excepted_endpoints,776
-tours_ddu,exceptions,19
-tours_ddu,hold_slack_ns,0.096795
-tours_ddu,max_delays_ns,52.5
+tours_ddu,excepted_endpoints,770
+tours_ddu,exceptions,18
+tours_ddu,hold_slack_ns,0.066346
+tours_ddu,max_delays_ns,37.5
 tours_ddu,period_ns,7.5
-tours_ddu,power_mw,69.255
-tours_ddu,setup_slack_ns,0.174613
+tours_ddu,power_mw,69.7406
+tours_ddu,setup_slack_ns,0.287017
 tours_ddu,synth_cells,25747
-tours_ddu,timed_endpoints,28377
-tours_ddu,wire_length_um,2.68537e+06
+tours_ddu,timed_endpoints,28413
+tours_ddu,wire_length_um,2.66225e+06
