@@ -17,7 +17,8 @@ Built from a clean checkout of commit 1a0b604 into an empty build folder and sig
 ``make signoff`` took 1 hour 41 minutes (exit 0): ``SIGNOFF PASS ddu_lane: 29 passed`` and
 ``SIGNOFF PASS tours_ddu: 30 passed``, and every own check and every selftest passed, among them the
 new scan check and its selftest. The lane's release run passed in 22 minutes (``PASS record 37 of
-37``, ``SIGNOFF PASS ddu_lane: 30 passed``); the top's release run had not ended when this record was first written (section Release runs). A first clean build, of commit efc7159,
+37``, ``SIGNOFF PASS ddu_lane: 30 passed``); the top's release run passed in 35 minutes (``PASS record 38 of
+38``, ``SIGNOFF PASS tours_ddu: 31 passed``). A first clean build, of commit efc7159,
 stopped at the lane's full run: ``FAIL electrical 17 of 19``, the weight SRAM's ``A_DOUT[3]`` at
 65.3 fF against its 64 fF limit (337 um of wire to its one buffer); commit 1a0b604 keeps the repair
 after global routing 10% under each pin's capacitance limit, and the second build is the one
@@ -479,5 +480,8 @@ Release runs
     PASS  record       37 of 37 items passed, 0 s
     SIGNOFF PASS ddu_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-``signoff run signoff/tours_ddu.toml --release`` was started at 17:54, beside the own checks, and
-had not ended when this record was first written.
+and ``signoff run signoff/tours_ddu.toml --release``, started at 17:54 beside the own checks,
+passed in 35 minutes::
+
+    PASS  record       38 of 38 items passed, 0 s
+    SIGNOFF PASS tours_ddu: 31 passed; not applicable: frozen, rebuilt, faults
