@@ -284,7 +284,7 @@ selects ``scan_clk``, every clock gate is held open and the reset synchronizers
 are bypassed. In the functional mode hold both at 0. Scan data is shifted on
 the rising edge.
 
-.. list-table:: Scan chains of main (release 1.4 in preparation): the layout flow's stitching, counted by make check-scan-top on the final layouts of the build of 1a0b604 (run record "Release 1.4"); release 1.3 had the top's own chains of 2,606, 2,606, 471 and 93 flops
+.. list-table:: Scan chains of release 1.4: the layout flow's stitching, counted by make check-scan-top on the final layouts of its build of 1a0b604 (run record "Release 1.4"); release 1.3 had the top's own chains of 2,606, 2,606, 471 and 93 flops
    :header-rows: 1
 
    * - Chains

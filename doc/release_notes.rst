@@ -1,13 +1,15 @@
 Tours-DDU release notes
 =======================
 
-Release 1.4 (in preparation)
-----------------------------
+Release 1.4
+-----------
 
-Main holds the changes of release 1.4, with the function, the RTL and the
-synthesized netlists of release 1.3. It is declared once the top's DRC with
-the kit's extra rules has run to its end on its build's top layout; the
-figures below come from the build recorded in the run record "Release 1.4".
+Release 1.4 (commit 1a0b604) has the function, the RTL and the synthesized
+netlists of release 1.3. Its layouts come from a clean checkout of that commit
+built by ``make signoff``, with ``SIGNOFF PASS`` on both levels in the full
+runs and the release runs, every own check and selftest passing, and the top's
+DRC with the kit's extra rules run to its end on the top layout of that build:
+0 markers in 98 minutes, each deck's time in the run record "Release 1.4".
 
 What changed:
 
@@ -29,18 +31,21 @@ What changed:
   (started beside the full runs in releases 1.2 and 1.3, it checked them flat
   and did not end).
 
-.. list-table:: Release 1.3 against the build for release 1.4 (commit 1a0b604)
+.. list-table:: Release 1.3 against release 1.4 (commit 1a0b604)
    :header-rows: 1
 
    * - Figure
      - Release 1.3
-     - Build for 1.4
+     - Release 1.4
    * - longest scan chain; shift and capture cycles of a pattern
      - 2,606 flops; 2,607
      - 1,097 flops; 1,098
    * - lockup latches, top / a lane
      - 1 / 1
      - 15 / 1
+   * - top's DRC with the kit's extra rules
+     - 0 markers, 106 min
+     - 0 markers, 98 min, every deck ended
    * - gate enables flat, setup / hold
      - +0.436 / +0.161 ns
      - +0.703 / +0.204 ns (target +0.740 / +0.202: setup missed)
@@ -66,9 +71,12 @@ What changed:
      - 0.317 / 0.389 ns
      - 0.312 / 0.447 ns
 
-Open before the release: the top's DRC with the kit's extra rules on this
-build's layout, and the four missed targets above, listed in
-``signoff/pending``.
+Open: the four missed targets above (area, power, the top's worst clock pin,
+the gate-enable setup slack), listed in ``signoff/pending`` with their
+attempts. Trials made after the release build met area and power with the
+repair's power recovery after the tree, and the clock-pin target with an ECO
+on the routed top, each with another target missed; none is in the release's
+layouts (run record "Release 1.4").
 
 Release 1.3
 -----------

@@ -3,8 +3,8 @@ Release 1.4
 
 Release 1.4 balances the block's scan chains over its 16 scan ports, gives the lanes' clock-gate
 enables their time back, aims the clock trees 10 ps inside the 0.20 ns limit, and finds what kept
-the top's DRC with the kit's extra rules from ending in releases 1.2 and 1.3. This record holds the
-build of main for it, which is not declared yet. The function at the ports, the RTL, the locked
+the top's DRC with the kit's extra rules from ending in releases 1.2 and 1.3. This record holds its
+release build, of commit 1a0b604, and the trials and attempts around it. The function at the ports, the RTL, the locked
 testbench and both synthesized netlists are release 1.3's (that is, release 1.2's).
 
 Built from a clean checkout of commit 1a0b604 into an empty build folder and signed off there::
@@ -22,12 +22,15 @@ new scan check and its selftest. The lane's release run passed in 22 minutes (``
 stopped at the lane's full run: ``FAIL electrical 17 of 19``, the weight SRAM's ``A_DOUT[3]`` at
 65.3 fF against its 64 fF limit (337 um of wire to its one buffer); commit 1a0b604 keeps the repair
 after global routing 10% under each pin's capacitance limit, and the second build is the one
-recorded here. The commits after 1a0b604 are documents, records, the Makefile's help text and the generated
-pictures and pin table.
+recorded here. The commits after 1a0b604 are documents, records, ``runs/signoff.csv`` recorded from
+these runs, the reasons in ``signoff/pending``, the Makefile's help text and the generated pictures
+and pin table; none changes an input of the layouts or of a check's result.
 
-Release 1.4 is not declared: the top's DRC with the kit's extra rules has not run on this build's
-top layout (section The top's DRC with the kit's extra rules), and the targets that this build
-misses are listed below and in ``signoff/pending``.
+The top's DRC with the kit's extra rules then ran to its end on this build's top layout, alone on
+the machine: 0 markers in 98 minutes (section The top's DRC with the kit's extra rules). Release 1.4
+is declared at commit 1a0b604 with this build. It misses four targets, each listed below and in
+``signoff/pending`` with its attempts: area, power, the top's worst clock pin and the gate-enable
+setup slack.
 
 The scan chains
 ---------------
@@ -104,50 +107,59 @@ cause: on release 1.3's final layout with the lanes as black boxes (run of 13:23
 cells), each deck took the time that it took on release 1.1's:
 
 .. list-table:: Decks of the top's DRC with the extra rules: release 1.1's layout (run of 2026-12-25,
-   lanes as black boxes) against release 1.3's (run of 2026-12-26 13:23, lanes as black boxes);
-   times from the decks' logs and the files' times
+   lanes as black boxes), release 1.3's (run of 2026-12-26 13:23, lanes as black boxes) and the
+   release 1.4 build's (run of 2026-12-26 18:52, lanes as black boxes, alone on the machine); times
+   from the decks' logs and the files' times
    :header-rows: 1
 
    * - Deck
      - Rules
      - Release 1.1
      - Release 1.3
-     - Markers (1.3)
+     - Release 1.4
+     - Markers (1.3, 1.4)
    * - ``extra0``
      - 194 of the kit's maximum set (wells, diffusion, poly, contacts and more)
      - 88 min
      - 76.5 min (4,589 s)
-     - 0
+     - 65.3 min (3,916 s)
+     - 0, 0
    * - ``extra1``
      - LU.a (space from P+ diffusion in NWell to an NWell tie, up to 20 um)
      - 27 min
      - 27.8 min (1,670 s)
-     - 0
+     - 20.8 min (1,248 s)
+     - 0, 0
    * - ``extra2``
      - LU.d (NWell tie's diffusion beyond its contact)
      - 17 min
      - 16.8 min (1,008 s)
-     - 0
+     - 13.1 min (787 s)
+     - 0, 0
    * - ``extra3``
      - LU.d1 (substrate tie's diffusion beyond its contact)
      - 16 min
      - 16.0 min (960 s)
-     - 0
+     - 11.5 min (688 s)
+     - 0, 0
    * - ``extra4``
      - LU.c, LU.c1 (an abutted NWell or substrate tie's extension beyond its contact, at most 6 um)
      - 110 min
      - 98.1 min (5,887 s)
-     - 0
+     - 92.5 min (5,548 s)
+     - 0, 0
    * - ``extra5``
      - metal and via rules of the maximum set (M1.c to M5.d, fill, V1 to V4)
      - 11 min
      - 10.6 min (639 s)
-     - 0
+     - 8.6 min (516 s)
+     - 0, 0
    * - main decks (front, back, wells)
      - the standard set
      - 8, 12, 10 min
      - 6.6, 6.6, 7.7 min
-     - 0
+     - 7.0, 6.4, 7.4 min
+     - 0, 0
 
 The run on release 1.3's layout passed: ``PASS drc 3 of 3 items passed, 6385 s`` (862 KLayout rules,
 0 markers), 1 hour 46 minutes from start to verdict with the command's own streaming and comparison.
@@ -165,9 +177,25 @@ four of the six decks at a time at ``-j 12``, so "all at once" was not to be had
 give each rule's marker count and the deck's time, not a time for each rule, so a deck of one rule
 (``extra1`` to ``extra4``) is timed alone and ``extra0`` and ``extra5`` only in all.
 
-The run has not been made on the build for release 1.4: it needs the machine alone for about two
-hours after the lane's full run has passed, which this session no longer held after the build. It
-is the first thing to run on this build.
+The run on the build for release 1.4 (its top layout, with the lanes' full run passed on their GDS)
+was the first run of the session of 2026-12-26 18:51 and ran alone on the machine from start to
+end (18:52 to 20:30); beside it ran only file copies at idle I/O priority in its first minutes and
+the reading of reports. ``make signoff-top-extra-rules JOBS=12`` in the clean checkout of 1a0b604
+that was built, exit 0 after 5,902 s::
+
+    lane run: PASS on this build/flow/ddu_lane/results/ihp-sg13g2/ddu_lane/base/6_final.gds (build/signoff/ddu_lane/report.json)
+    PASS  drc          3 of 3 items passed, 5896 s
+            note: black boxes, not checked inside: ddu_lane (passed in .../build/signoff/ddu_lane/report.json)
+            note: density was not checked
+
+Its report gives ``gds/wires`` (0 shapes of the database missing from the GDS), ``gds/cells`` (0
+cells differ) and ``deck`` (862 KLayout rules), 0 markers. The checked GDS held 177.8 MB. Every
+deck ended with 0 markers; ``extra4`` (LU.c, LU.c1) took 92.5 minutes and set the run's time, and
+``extra0`` 65.3. The command again ran four decks at a time: ``extra0``, ``extra1``, ``extra2`` and
+``extra4`` from 18:57, the others as those ended. Each deck ran 6 to 28% faster than on release
+1.3's layout, which had layout trials beside it for most of its run, so the new layout did
+not slow them. There was no marker to fix. Density stays unchecked, as the
+metal fill is not in either level.
 
 Gate enables
 ------------
@@ -223,6 +251,112 @@ lanes (G2) the trunk balance and the tree below it came out otherwise, with a cl
 top registers 0.3 ns later than the rest already at the tree (rest of the top 0.434 ns of skew, flat
 clock report), and the solver's leaves at 0.197 ns; C2 with release 1.3's lanes read 0.187 ns
 there. The target stays missed (``signoff/pending``).
+
+- Attempt C3 (trial after the release build, on its top layout and its lanes): an ECO stage on the
+  routed top, ahead of the routed repair, sizes up each tree cell whose net reads over an aim on
+  the extracted layout, routes the touched nets again and extracts. Read first: the flow's
+  extraction reads the solver's worst net (``clknet_2_2__f__00846_``, an ``sg13g2_inv_4`` driving
+  three tree buffers, one 450 um away) at 0.178 ns where sign-off's reads 0.197 ns, since sign-off's
+  extraction gives that net 12.5% more wire capacitance (0.1074 against 0.0955 pF). At an aim of
+  0.18 ns the stage found no cell, and the trial reproduced the build's figures exactly (0.1971 ns);
+  the aim was set to 0.165 ns on the flow's extraction. Sizing alone (8 cells, ``sg13g2_inv_4`` to
+  ``_8`` and one ``buf_1`` to ``buf_2``): worst pin 0.1884 ns (the lanes'; the top 0.1883), but the
+  larger cells moved their branches' arrivals: block skew with SRAM pins 0.573 ns against 0.45.
+  With the router's own tree balancing on the routed layout after the sizing: block skew 0.333 ns,
+  but the balancing sized cells down and 14 pins read over the 0.20 ns limit (0.214 ns). Sized,
+  balanced and sized again (8 then 36 cells): worst pin 0.1884 ns (the lanes'; the top's 0.1792),
+  block skew with SRAM pins 0.342 ns, setup top +0.243 / flat +0.211 ns, hold top +0.090 / flat
+  +0.056 ns, gate enables +0.680 / +0.204 ns (at the same top gate, 23 ps less than the build),
+  block power 69.65 mW, top area 626,090 um2 (4,309 less: the balancing took out tree cells). The
+  clock-pin target is met this way, but only in a trial on the release build's layout: the release's
+  layouts were built before it, and a new build with its DRC run alone needs a session of its own.
+  Its ECO stage is not on main, since main now holds the released inputs unchanged.
+
+Area and power
+--------------
+
+The build for release 1.4 reads 2,308,951 um2 of standard cells over all levels and 69.74 mW on the
+workload, against 2,301,400 um2 with the lockup latches and 69.5 mW: the lanes' gate-enable repair
+sized logic up (+1,504 um2 a lane) and the top's tree took 0.215 mW more (section Release 1.3
+against the build). Both levels keep setup slack well above their targets (lane +0.492, top +0.287
+ns against +0.15), and the repair after the tree gives that slack to no cell: cells off the critical
+paths stay at the sizes that synthesis and the repair chose. Two attempts give it back with the
+repair's own power recovery after the tree, with the setup margin of that repair (0.3 ns) and the
+gate enables' bounds in place, at both levels; each is a trial from the release build's placements
+(lane and top), through the tree, routing, the lane's abstract and the top, measured by sign-off's
+parasitics, placement, power, slack and electrical checks, the flat timing, clock report and
+clock-slew. The block's power is the top's own and four lanes', as the full run sums them (release
+build: 9.885 + 4 x 14.964 = 69.74 mW).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (target)
+     - Release build
+     - AP1: recovery after the repair
+     - AP2: recovery ahead of the repair
+     - AP2 with C3's ECO at the top
+   * - area, all levels (2,301,400 um2 and the latches)
+     - 2,308,951 (lane 419,638, top 630,399)
+     - 2,294,563 (lane 417,845, top 623,181)
+     - 2,294,218 (lane 418,010, top 622,176)
+     - 2,294,272
+   * - block power (69.5 mW)
+     - 69.74 (lane 14.964, top 9.885)
+     - 69.27 (lane 14.938, top 9.521)
+     - 69.26 (lane 14.973, top 9.370)
+     - 69.27
+   * - setup lane / top / flat (+0.15 / +0.15 / +0.10 ns)
+     - +0.492 / +0.287 / +0.252
+     - +0.389 / +0.201 / +0.200
+     - +0.352 / +0.204 / +0.203
+     - +0.352 / +0.205 / +0.203
+   * - hold lane / top / flat (+0.04 ns)
+     - +0.056 / +0.066 / +0.056
+     - +0.016 / +0.070 / +0.017 (missed)
+     - +0.051 / +0.092 / +0.051
+     - +0.051 / +0.087 / +0.033 (missed, shift)
+   * - gate enables flat (+0.740 / +0.202 ns)
+     - +0.703 / +0.204
+     - +0.857 / +0.205
+     - +0.806 / +0.201 (hold missed by 1 ps)
+     - +0.811 / +0.201
+   * - skew with SRAM pins, lane / block (0.35 / 0.45 ns)
+     - 0.312 / 0.447
+     - 0.324 / 0.427
+     - 0.306 / 0.573 (missed)
+     - 0.306 / 0.650 (missed)
+   * - worst clock-tree pin (0.19 ns)
+     - 0.1971
+     - 0.1948
+     - 0.1904
+     - 0.1833 (lanes; top 0.1800)
+   * - sign-off electrical at the top
+     - pass
+     - fail: ``scan_in[10]``'s net 0.829 ns against 0.75
+     - pass
+     - pass
+
+- AP1, recovery after the repair, then hold repair again: 927 lane cells resized (822 down; -0.3% of
+  area in the repair's count) and 1,026 at the top (854 down). Area and power meet their targets, and the gate enables
+  too, but hold at the lane's weight SRAM input (``u_wbuf.head_data[0]`` to ``A_DIN[0]``) fell to
+  +0.016 ns at the fast corner: the recovery sized down the cells on hold paths after their repair,
+  and the hold repair after it, on the tree's estimate, saw no miss. At the top, ``scan_in[10]``'s
+  port net (its first buffer 825 um from the port, as in the build, where it is not among the
+  worst) read 0.829 ns after routing. Dropped.
+- AP2, recovery ahead of the repair, so that the repair sizes and pads the recovered netlist: hold
+  holds (+0.051 ns in the lane), area and power meet their targets and the gate enables' setup its
+  target, but the top's tree came out with a late cluster again (the rest of the top 0.573 ns of
+  skew against the build's 0.434, block 0.573 ns against 0.45), and the gate-enable hold read
+  +0.2009 ns. With C3's routed ECO added at the top, the router's balancing
+  kept no round and the skew stayed (0.650 ns), and a shift-mode hold path to ``out_data[25]`` read
+  +0.033 ns. Dropped.
+
+The recovery meets the area and power targets in both attempts; what each breaks is the top's tree
+balance or a hold path, which C3's routed balancing mended only on the release build's own layout.
+The three together (recovery ahead of the repair, then C3 at the top with a balance that keeps its
+rounds) were not tried: each trial of the top ends with a tree balanced otherwise, and the session's
+time went to the release's DRC run. Both rows stay in ``signoff/pending`` with the build's figures.
 
 Antenna diodes at the top
 -------------------------
@@ -339,8 +473,8 @@ Sign-off's full runs, the flat timing and clock report across both levels, ``mak
      -
    * - top's DRC with the extra rules (all six decks, 0 markers)
      - 0 markers, 106 min (lanes as black boxes)
-     - not run
-     - open
+     - 0 markers, 98 min, alone
+     - met
    * - gate enables flat, setup / hold (at least +0.740 / +0.202 ns)
      - +0.436 / +0.161 ns
      - +0.703 / +0.204 ns
@@ -453,8 +587,8 @@ the top by 1,535 um2: 14 more lockup latches (counted among the flip-flops, with
 more copies of local gates (150 gates against 146) and the clock buffers of the top's tree
 (+1,023 um2), against 1,022 um2 fewer hold cells. The block's power rises by 0.48 mW: 0.17 mW in the lanes' resized logic
 and 0.32 mW at the top, two thirds of it in the clock buffers of the top's tree, which stands
-otherwise than release 1.3's (above). The area and power targets are missed; no attempt at them was
-made in this session, and both stand in ``signoff/pending``.
+otherwise than release 1.3's (above). The area and power targets are missed; the attempts at them
+are in section Area and power, and both stand in ``signoff/pending``.
 
 Worst paths (flat, sign-off parasitics)::
 

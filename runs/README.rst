@@ -577,6 +577,66 @@ says otherwise. WNS and TNS are core_clk setup slack in ns.
      - 0.000
      - 0.066
      - as at global route
-     - 0 DRC markers (extra rules not run)
+     - 0 DRC markers (extra rules in the run below)
      - 32,953
      - 630,399
+   * - 2026-12-26-release-1.4, build of 1a0b604: DRC with the kit's extra rules
+     - tours_ddu
+     - drc alone on the machine, lanes as black boxes: PASS, 98 minutes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 markers (862 rules)
+     - n/a
+     - n/a
+   * - 2026-12-26-release-1.4, trial AP1: power recovery after the repair behind the tree, both levels
+     - ddu_lane
+     - sign-off parasitics, placement, power, slack, electrical: passed
+     - 0.000 (slack 0.389)
+     - 0.000
+     - 0.016
+     - as at global route
+     - not run
+     - n/a
+     - 417,845
+   * - 2026-12-26-release-1.4, trial AP1
+     - tours_ddu
+     - the same checks: FAIL electrical (scan_in[10]'s net 0.829 ns)
+     - 0.000 (slack 0.201)
+     - 0.000
+     - 0.070
+     - as at global route
+     - not run
+     - n/a
+     - 623,181
+   * - 2026-12-26-release-1.4, trial AP2: power recovery ahead of the repair behind the tree, both levels
+     - ddu_lane
+     - sign-off parasitics, placement, power, slack, electrical: passed
+     - 0.000 (slack 0.352)
+     - 0.000
+     - 0.051
+     - as at global route
+     - not run
+     - n/a
+     - 418,010
+   * - 2026-12-26-release-1.4, trial AP2
+     - tours_ddu
+     - the same checks: passed; block skew 0.573 ns (flat clock report)
+     - 0.000 (slack 0.204)
+     - 0.000
+     - 0.092
+     - as at global route
+     - not run
+     - n/a
+     - 622,176
+   * - 2026-12-26-release-1.4, trial C3: clock slew ECO on the routed top, sized, balanced, sized
+     - tours_ddu
+     - the same checks: passed; worst clock pin 0.1884 ns, block skew 0.342 ns
+     - 0.000 (slack 0.243)
+     - 0.000
+     - 0.090
+     - as at global route
+     - not run
+     - n/a
+     - 626,090
