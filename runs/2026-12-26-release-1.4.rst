@@ -349,8 +349,8 @@ build: 9.885 + 4 x 14.964 = 69.74 mW).
   target, but the top's tree came out with a late cluster again (the rest of the top 0.573 ns of
   skew against the build's 0.434, block 0.573 ns against 0.45), and the gate-enable hold read
   +0.2009 ns. With C3's routed ECO added at the top, the router's balancing
-  kept no round and the skew stayed (0.650 ns), and a shift-mode hold path to ``out_data[25]`` read
-  +0.033 ns. Dropped.
+  undid its round (hold at -0.048 ns and 15 pins over a limit after it) and the skew stayed (0.650
+  ns), and a shift-mode hold path to ``out_data[25]`` read +0.033 ns. Dropped.
 
 The recovery meets the area and power targets in both attempts; what each breaks is the top's tree
 balance or a hold path, which C3's routed balancing mended only on the release build's own layout.
