@@ -461,6 +461,10 @@ module ddu_top_apb (
 
   wire read_done = rd_wait & (~core_up | (rd_req & rd_ack_sync));
 
+  // A core read waits for an INIT or CNT_CLEAR command written before it,
+  // so that it returns the state after the core has taken the command.
+  wire read_behind_cmd = cmd_pending & (cmd_held[1:0] != CMD_THR);
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pready  <= 1'b0;
@@ -482,7 +486,7 @@ module ddu_top_apb (
         rd_req  <= 1'b0;
         pready  <= 1'b1;
         pslverr <= 1'b0;
-      end else if (!rd_req & !rd_ack_sync) begin
+      end else if (!rd_req & !rd_ack_sync & ~read_behind_cmd) begin
         rd_req <= 1'b1;
       end
     end else if (psel & penable & pready) begin

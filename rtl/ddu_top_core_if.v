@@ -28,13 +28,12 @@ module ddu_top_core_if (
   output wire [15:0]  cfg_cov_init,
   output wire [47:0]  sig,
   output wire [63:0]  init_word,
-  output wire         host_valid,
-  output wire [1:0]   host_lane,
-  output wire [7:0]   host_seg,
-  output wire [15:0]  host_thr,
-  input  wire         host_granted,
-  output reg  [3:0]   init_request,
-  output reg          count_clear
+  output wire [3:0]   host_valid,
+  output wire [31:0]  host_seg,
+  output wire [63:0]  host_thr,
+  input  wire [3:0]   host_granted,
+  output wire [3:0]   init_request,
+  output wire         count_clear
 );
 
   localparam [172:0] CFG_RESET = {16'hFFFF, 48'd0, 16'd0, 16'd0, 16'h4000, 16'h0100, 16'h0040, 16'h0400, 4'd6, 4'd0, 1'b1, 4'd0};
@@ -124,43 +123,95 @@ module ddu_top_core_if (
     end
   end
 
-  // commands
-  reg        cmd_busy;
-  wire [1:0] cmd_type = cmd_held[1:0];
-  wire       cmd_take = apb_up & cmd_req_sync & ~cmd_ack & ~cmd_busy;
+  // Take the held command into cmd_q on the synchronized request alone, and
+  // decode it only from there, so that no other register samples the word.
+  reg        cmd_full;
+  reg [27:0] cmd_q;
+  reg [3:0]  thr_wait;
+
+  wire       cmd_load = apb_up & cmd_req_sync & ~cmd_ack & ~cmd_full;
+  wire [1:0] cmd_type = cmd_q[1:0];
+  wire [1:0] cmd_lane = cmd_q[3:2];
+
+  // A threshold write for a lane whose previous threshold write still waits
+  // stays in cmd_q, unacknowledged, until that one has gone out.
+  wire       cmd_take  = apb_up & cmd_full & ~((cmd_type == CMD_THR) & thr_wait[cmd_lane]);
+  wire [3:0] thr_load  = (cmd_take & (cmd_type == CMD_THR)) ? (4'b0001 << cmd_lane) : 4'b0000;
+  wire [3:0] init_lanes = (cmd_take & (cmd_type == CMD_INIT)) ? cmd_q[15:12] : 4'b0000;
+
+  wire cmd_clk;
+
+  ddu_clock_gate u_cmd_gate (
+    .CLK  (clk),
+    .EN   (cmd_load),
+    .TE   (scan_en),
+    .GCLK (cmd_clk)
+  );
+
+  always @(posedge cmd_clk) begin
+    cmd_q <= cmd_held;
+  end
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cmd_busy     <= 1'b0;
-      cmd_ack      <= 1'b0;
-      init_request <= 4'b0000;
-      count_clear  <= 1'b0;
+      cmd_full <= 1'b0;
+      cmd_ack  <= 1'b0;
     end else begin
-      init_request <= (cmd_take & (cmd_type == CMD_INIT)) ? cmd_held[15:12] : 4'b0000;
-      count_clear  <= cmd_take & (cmd_type == CMD_CLEAR);
       if (!apb_up) begin
-        cmd_busy <= 1'b0;
+        cmd_full <= 1'b0;
         cmd_ack  <= 1'b0;
+      end else if (cmd_load) begin
+        cmd_full <= 1'b1;
       end else if (cmd_take) begin
-        cmd_busy <= cmd_type == CMD_THR;
-        cmd_ack  <= cmd_type != CMD_THR;
-      end else if (cmd_busy) begin
-        if (host_granted) begin
-          cmd_busy <= 1'b0;
-          cmd_ack  <= 1'b1;
-        end
-      end else if (!cmd_req_sync) begin
+        cmd_full <= 1'b0;
+        cmd_ack  <= 1'b1;
+      end else if (!cmd_full & !cmd_req_sync) begin
         cmd_ack <= 1'b0;
       end
     end
   end
 
-  // The held command stays still until the acknowledge, so the threshold
-  // write is driven from it directly.
-  assign host_valid = cmd_busy;
-  assign host_lane  = cmd_held[3:2];
-  assign host_seg   = cmd_held[11:4];
-  assign host_thr   = cmd_held[27:12];
+  // Each lane holds one threshold write until the weight-write bus takes
+  // it, and offers a newly taken one in the same cycle. An initialization
+  // that names the lane writes every threshold of the lane, so it drops the
+  // lane's waiting write.
+  wire [3:0] thr_offer = thr_wait | thr_load;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      thr_wait <= 4'b0000;
+    end else begin
+      thr_wait <= thr_offer & ~host_granted & ~init_lanes;
+    end
+  end
+
+  genvar n;
+  generate
+    for (n = 0; n < 4; n = n + 1) begin : g_thr
+      reg  [7:0]  seg_q;
+      reg  [15:0] thr_q;
+      wire        thr_clk;
+
+      ddu_clock_gate u_gate (
+        .CLK  (clk),
+        .EN   (thr_load[n]),
+        .TE   (scan_en),
+        .GCLK (thr_clk)
+      );
+
+      always @(posedge thr_clk) begin
+        seg_q <= cmd_q[11:4];
+        thr_q <= cmd_q[27:12];
+      end
+
+      assign host_seg[8 * n +: 8]   = thr_load[n] ? cmd_q[11:4] : seg_q;
+      assign host_thr[16 * n +: 16] = thr_load[n] ? cmd_q[27:12] : thr_q;
+    end
+  endgenerate
+
+  assign host_valid   = thr_offer;
+  assign init_request = init_lanes;
+  assign count_clear  = cmd_take & (cmd_type == CMD_CLEAR);
 
   // status reads
   wire rd_take = apb_up & rd_req_sync & ~rd_ack;

@@ -118,7 +118,8 @@ module ddu_top_wbq (
     end
   endgenerate
 
-  // advance the replacement LFSR on each replacement
+  // advance the replacement LFSR twice on each replacement, so that the
+  // two bits of each draw are new
   wire lfsr_clk;
 
   ddu_clock_gate u_lfsr_gate (
@@ -132,7 +133,7 @@ module ddu_top_wbq (
     if (!rst_n) begin
       lfsr <= 16'hACE1;
     end else begin
-      lfsr <= {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]};
+      lfsr <= {lfsr[13:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10], lfsr[14] ^ lfsr[12] ^ lfsr[11] ^ lfsr[9]};
     end
   end
 

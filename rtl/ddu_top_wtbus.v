@@ -11,11 +11,10 @@ module ddu_top_wtbus (
   input  wire [7:0]   init_addr,
   input  wire [63:0]  init_word,
   output wire         init_granted,
-  input  wire         host_valid,
-  input  wire [1:0]   host_lane,
-  input  wire [7:0]   host_seg,
-  input  wire [15:0]  host_thr,
-  output wire         host_granted,
+  input  wire [3:0]   host_valid,
+  input  wire [31:0]  host_seg,
+  input  wire [63:0]  host_thr,
+  output wire [3:0]   host_granted,
   input  wire [3:0]   result_valid,
   input  wire [31:0]  result_seg,
   input  wire [191:0] result_data,
@@ -31,7 +30,11 @@ module ddu_top_wtbus (
 
   // requests whose lane can take a write
   wire init_go = init_valid & wt_ready[init_lane];
-  wire host_go = host_valid & wt_ready[host_lane] & ~block[host_lane];
+
+  // the host's threshold writes, lowest lane first
+  wire [3:0] host_ready = host_valid & wt_ready & ~block;
+  wire [1:0] host_lane  = host_ready[0] ? 2'd0 : (host_ready[1] ? 2'd1 : (host_ready[2] ? 2'd2 : 2'd3));
+  wire       host_go    = |host_ready;
 
   wire [3:0] result_request = result_valid & wt_ready & ~block;
   wire [3:0] result_grant;
@@ -45,7 +48,7 @@ module ddu_top_wtbus (
 
   // initialization words first, then the host, then results
   assign init_granted = init_go;
-  assign host_granted = host_go & ~init_go;
+  assign host_granted = (host_go & ~init_go) ? (4'b0001 << host_lane) : 4'b0000;
   assign result_taken = (init_go | host_go) ? 4'b0000 : result_grant;
 
   wire       result_go = |result_taken;
@@ -80,8 +83,8 @@ module ddu_top_wtbus (
 
   // The fields outside the mask are left as selected: the lane ignores them.
   always @(posedge bus_clk) begin
-    wt_seg         <= init_go ? init_addr : (host_go ? host_seg : result_seg[8 * result_lane +: 8]);
-    wt_data[63:48] <= init_go ? init_word[63:48] : host_thr;
+    wt_seg         <= init_go ? init_addr : (host_go ? host_seg[8 * host_lane +: 8] : result_seg[8 * result_lane +: 8]);
+    wt_data[63:48] <= init_go ? init_word[63:48] : host_thr[16 * host_lane +: 16];
     wt_data[47:0]  <= init_go ? init_word[47:0] : result_data[48 * result_lane +: 48];
     wt_mask        <= init_go ? 4'b1111 : (host_go ? 4'b1000 : 4'b0111);
   end

@@ -424,11 +424,10 @@ module tours_ddu (
   wire [7:0]   init_word_addr;
   wire         init_word_granted;
   wire [63:0]  init_word;
-  wire         host_valid;
-  wire [1:0]   host_lane;
-  wire [7:0]   host_seg;
-  wire [15:0]  host_thr;
-  wire         host_granted;
+  wire [3:0]   host_valid;
+  wire [31:0]  host_seg;
+  wire [63:0]  host_thr;
+  wire [3:0]   host_granted;
   wire [1:0]   result_lane;
 
   ddu_top_init u_init (
@@ -461,7 +460,6 @@ module tours_ddu (
     .init_word    (init_word),
     .init_granted (init_word_granted),
     .host_valid   (host_valid),
-    .host_lane    (host_lane),
     .host_seg     (host_seg),
     .host_thr     (host_thr),
     .host_granted (host_granted),
@@ -579,7 +577,6 @@ module tours_ddu (
     .sig              (sig),
     .init_word        (init_word),
     .host_valid       (host_valid),
-    .host_lane        (host_lane),
     .host_seg         (host_seg),
     .host_thr         (host_thr),
     .host_granted     (host_granted),
