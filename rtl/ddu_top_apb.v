@@ -7,6 +7,7 @@ module ddu_top_apb (
   input  wire         core_up,
   input  wire [3:0]   lane_idle,
   input  wire         solver_busy,
+  input  wire [3:0]   thr_pending,
   input  wire         psel,
   input  wire         penable,
   input  wire         pwrite,
@@ -119,8 +120,8 @@ module ddu_top_apb (
           write_cmd_type = CMD_INIT;
         end
         4'hD: begin
-          write_error    = ~cmd_open;
-          write_cmd      = cmd_open;
+          write_error    = ~cmd_open | thr_pending[thr_lane];
+          write_cmd      = cmd_open & ~thr_pending[thr_lane];
           write_cmd_type = CMD_THR;
         end
         4'hE: write_error = 1'b1;
@@ -160,7 +161,7 @@ module ddu_top_apb (
         4'hA: local_value = {16'd0, init_thr};
         4'hC: local_value = {22'd0, thr_lane, thr_seg};
         4'hD: local_value = {16'd0, thr_data};
-        4'hE: local_value = {24'd0, ~core_up, cfg_pending, cmd_pending, solver_busy, lane_idle};
+        4'hE: local_value = {20'd0, thr_pending, ~core_up, cfg_pending, cmd_pending, solver_busy, lane_idle};
         default: local_value = 32'd0;
       endcase
     end

@@ -32,6 +32,7 @@ module ddu_top_core_if (
   output wire [31:0]  host_seg,
   output wire [63:0]  host_thr,
   input  wire [3:0]   host_granted,
+  output wire [3:0]   thr_pending,
   output wire [3:0]   init_request,
   output wire         count_clear
 );
@@ -210,6 +211,7 @@ module ddu_top_core_if (
   endgenerate
 
   assign host_valid   = thr_offer;
+  assign thr_pending  = thr_wait;
   assign init_request = init_lanes;
   assign count_clear  = cmd_take & (cmd_type == CMD_CLEAR);
 

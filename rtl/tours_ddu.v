@@ -428,6 +428,7 @@ module tours_ddu (
   wire [31:0]  host_seg;
   wire [63:0]  host_thr;
   wire [3:0]   host_granted;
+  wire [3:0]   thr_pending;
   wire [1:0]   result_lane;
 
   ddu_top_init u_init (
@@ -580,6 +581,7 @@ module tours_ddu (
     .host_seg         (host_seg),
     .host_thr         (host_thr),
     .host_granted     (host_granted),
+    .thr_pending      (thr_pending),
     .init_request     (init_request),
     .count_clear      (count_clear)
   );
@@ -629,6 +631,19 @@ module tours_ddu (
     .q     (work_pending_apb)
   );
 
+  wire [3:0] thr_pending_apb;
+
+  generate
+    for (n = 0; n < 4; n = n + 1) begin : g_thr_sync
+      ddu_sync u_thr_sync (
+        .clk   (apb_root),
+        .rst_n (apb_rst_sync),
+        .d     (thr_pending[n]),
+        .q     (thr_pending_apb[n])
+      );
+    end
+  endgenerate
+
   ddu_top_apb u_apb (
     .clk         (apb_root),
     .rst_n       (apb_rst_sync),
@@ -636,6 +651,7 @@ module tours_ddu (
     .core_up     (core_up_apb),
     .lane_idle   (lane_idle_apb),
     .solver_busy (work_pending_apb),
+    .thr_pending (thr_pending_apb),
     .psel        (apb_psel),
     .penable     (apb_penable),
     .pwrite      (apb_pwrite),
