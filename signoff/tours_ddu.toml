@@ -108,8 +108,8 @@ reason = "Gray-coded write and read pointers of the output FIFO between the core
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_lane*.sts_idle", "u_sched.work_pending"]
-reason = "status levels read over APB: each lane's idle flag and the outstanding write-back work"
+from = ["u_lane*.sts_idle", "u_sched.work_pending", "u_core_if.thr_wait"]
+reason = "status levels read over APB: each lane's idle flag, the outstanding write-back work and the lanes' waiting threshold writes"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -118,8 +118,14 @@ reason = "a domain's synchronized reset tells the other domains that it is out o
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb.cfg_held", "u_apb.cmd_held", "u_apb.rd_addr"]
-reason = "configuration, command and read address words that the APB side holds while its request passes the synchronizer; the core side captures them on the synchronized request"
+from = ["u_apb.cfg_held", "u_apb.rd_addr"]
+reason = "configuration and read address words that the APB side holds while its request passes the synchronizer; the core side captures them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.cmd_held"]
+to = ["u_core_if.cmd_q"]
+reason = "command word that the APB side holds while its request passes the synchronizer; only cmd_q takes it, behind a clock gate that the synchronized request alone opens, and the command is decoded from cmd_q"
 
 [[crossing]]
 scheme = "qualified"
