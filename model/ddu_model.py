@@ -594,9 +594,10 @@ class Top:
             queue.append([seg, word])
             return "append"
 
-        # Replace a queued entry chosen by the lane's own LFSR, oldest at index 0
+        # Replace a queued entry chosen by the lane's own LFSR, oldest at index 0. The LFSR
+        # then advances twice, so that consecutive draws share no bit.
         queue[self.lfsrs[lane] & 3] = [seg, word]
-        self.lfsrs[lane] = lfsr_next(self.lfsrs[lane])
+        self.lfsrs[lane] = lfsr_next(lfsr_next(self.lfsrs[lane]))
         counters["WB_DROPS"] += 1
         return "replace"
 

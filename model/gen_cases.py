@@ -255,7 +255,7 @@ def fresh_runs(plan, segments, positions, length=4):
     return plan
 
 
-def case_runs(seed=11):
+def case_runs(seed=11, checked=True):
     case = Case("runs")
     rng = random.Random(seed)
     case.configure(rate=5, flush=6, idle=16, cov_init=256, signature=(0x4000, 0, 0),
@@ -295,12 +295,13 @@ def case_runs(seed=11):
     for lane in range(LANES):
         case.check_counters(lane, ("WB_COUNT", "WB_MERGES", "WB_DROPS", "SOLVES", "NPD",
                                    "CAND_COUNT", "CAND_DROPS"))
-    replacing = [lane for lane in range(LANES) if case.top.counters[lane]["WB_DROPS"]]
-    if replacing != [1, 3] or not case.top.same_cycle_replacements:
-        raise RuntimeError("lanes 1 and 3 must replace queue entries, some in one cycle: %s, %d"
-                           % (replacing, case.top.same_cycle_replacements))
-    print("runs: %d cycles with replacements on both lanes" % case.top.same_cycle_replacements)
-    check_runs_coverage(case)
+    if checked:
+        replacing = [lane for lane in range(LANES) if case.top.counters[lane]["WB_DROPS"]]
+        if replacing != [1, 3] or not case.top.same_cycle_replacements:
+            raise RuntimeError("lanes 1 and 3 must replace queue entries, some in one cycle: %s, %d"
+                               % (replacing, case.top.same_cycle_replacements))
+        print("runs: %d cycles with replacements on both lanes" % case.top.same_cycle_replacements)
+        check_runs_coverage(case)
     describe(case)
     return case
 
@@ -533,14 +534,15 @@ Every file holds one hexadecimal word a line and ends with a line of all F.
 """
 
 
-CASES = {"runs": lambda: case_runs(), "solve": lambda: case_solve()}
+CASES = {"runs": lambda checked=True: case_runs(checked=checked), "solve": lambda checked=True: case_solve()}
 
 
 def compare(directory, cases=tuple(CASES)):
-    # Return the files that differ from a fresh generation
+    # Return the files that differ from a fresh generation. Leave out the coverage checks of the
+    # runs case, so that a changed model still gives files to compare. Generation applies them.
     mismatches = []
     for name in cases:
-        for file_name, text in CASES[name]().files().items():
+        for file_name, text in CASES[name](checked=False).files().items():
             path = os.path.join(directory, name, file_name)
             if not os.path.exists(path):
                 mismatches.append(os.path.join(name, file_name))

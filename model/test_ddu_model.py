@@ -24,9 +24,25 @@ NOISE_LEVELS = (10.0, 30.0, 100.0)
 # A write-back that is not positive definite leaves the old weights, so a few are tolerated
 NPD_LIMIT = 0.02
 
+# A repeated row of ten 8-pixel segments and a long run, with six replacements a row
+ROWS = 20000
+ROW_SEGMENTS = 10
+ROW_REPLACEMENTS = 6
+ROW_SURVIVAL = 0.75 ** ROW_REPLACEMENTS
+
+# Allow 0.17 against (3/4)^6 = 0.178, about three standard deviations of 20,000 independent rows
+ROW_RENEWAL_LIMIT = 0.17
+
 
 def report(text):
     print("  " + text, flush=True)
+
+
+def replacement_step(state):
+    # Step the replacement LFSR twice in one, as the queue's replacement rule gives it
+    first = ((state >> 15) ^ (state >> 13) ^ (state >> 12) ^ (state >> 10)) & 1
+    second = ((state >> 14) ^ (state >> 12) ^ (state >> 11) ^ (state >> 9)) & 1
+    return ((state << 2) & 0xFFFF) | first << 1 | second
 
 
 # Figure checks
@@ -731,7 +747,7 @@ class QueueTests(Started):
         expected = [[1, 1], [2, 2], [3, 3], [4, 4]]
         for seg in range(10, 30):
             expected[state & 3] = [seg, seg]
-            state = lfsr_next(state)
+            state = replacement_step(state)
             self.assertEqual(top.writeback(1, seg, seg), "replace")
         self.assertEqual(top.queues[1], expected)
         self.assertEqual(top.lfsrs, [LFSR_RESET, state, LFSR_RESET, LFSR_RESET])
@@ -752,7 +768,7 @@ class QueueTests(Started):
         arrivals += [(21, 0, 0x98, 2), (20, 3, 0x99, 1), (20, 2, 0x21, 1), (20, 0, 0x99, 1), (20, 1, 0x99, 1)]
         outcomes = top.receive(arrivals)
         first = LFSR_RESET & 3
-        second = lfsr_next(LFSR_RESET) & 3
+        second = replacement_step(LFSR_RESET) & 3
         report("outcomes in order %s" % [(c, l, o) for c, l, _, o in outcomes[16:]])
         self.assertEqual([(c, l, o) for c, l, _, o in outcomes[16:]],
                          [(20, 0, "replace"), (20, 1, "replace"), (20, 2, "merge"), (20, 3, "replace"),
@@ -761,8 +777,8 @@ class QueueTests(Started):
         for lane in (0, 1, 3):
             self.assertEqual(top.queues[lane][first], [0x99, 1])
         self.assertEqual(top.queues[0][second], [0x98, 2])
-        self.assertEqual(top.lfsrs, [lfsr_next(lfsr_next(LFSR_RESET)), lfsr_next(LFSR_RESET), LFSR_RESET,
-                                     lfsr_next(LFSR_RESET)])
+        self.assertEqual(top.lfsrs, [replacement_step(replacement_step(LFSR_RESET)), replacement_step(LFSR_RESET),
+                                     LFSR_RESET, replacement_step(LFSR_RESET)])
         self.assertEqual(top.same_cycle_replacements, 1)
         report("lanes 0, 1 and 3 replace slot %d in cycle 20, lane 0 slot %d in cycle 21" % (first, second))
 
@@ -775,7 +791,7 @@ class QueueTests(Started):
         state = LFSR_RESET
         for seg in range(10, 17):
             top.writeback(1, seg, seg)
-            state = lfsr_next(state)
+            state = replacement_step(state)
         self.assertEqual(top.lfsrs, [LFSR_RESET, state, LFSR_RESET, LFSR_RESET])
         top.writeback(3, 20, 20)
         self.assertEqual(top.queues[3][LFSR_RESET & 3], [20, 20])
@@ -786,8 +802,59 @@ class QueueTests(Started):
             top.writeback(1, seg, seg)
         slot = state & 3
         self.assertEqual(top.queues[1][slot], [34, 34])
-        self.assertEqual(top.lfsrs[1], lfsr_next(state))
+        self.assertEqual(top.lfsrs[1], replacement_step(state))
         report("after initializing lane 1 its next replacement takes slot %d from LFSR %04X" % (slot, state))
+
+    def test_repeated_row_renewal(self):
+        report("check each segment of a repeated row of %d 8-pixel segments and a long run is renewed in at "
+               "least %.2f of %d rows, against (3/4)^%d = %.3f"
+               % (ROW_SEGMENTS, ROW_RENEWAL_LIMIT, ROWS, ROW_REPLACEMENTS, ROW_SURVIVAL))
+        top = Top()
+        good = make_word((0, 0, 0), [100, 100, 100, 0, 0, 0])
+        long_run = ROW_SEGMENTS + 1
+        renewals = {seg: [] for seg in range(1, ROW_SEGMENTS + 1)}
+
+        def turn():
+            lane, _, _ = top.solve_next()
+            return top.deliver(lane)[0]
+
+        for row in range(ROWS):
+            drops = top.counters[0]["WB_DROPS"]
+
+            # Give the lane one turn, the fewest in a row, right after the long run's write-back, so
+            # that the four entries queued at the first replacement meet every draw of the row
+            top.writeback(0, long_run, good)
+            renewed = [turn()]
+            for seg in range(1, 5):
+                top.writeback(0, seg, good)
+            self.assertEqual([entry[0] for entry in top.queues[0]], [1, 2, 3, 4])
+            for seg in range(5, ROW_SEGMENTS + 1):
+                top.writeback(0, seg, good)
+            self.assertEqual(top.counters[0]["WB_DROPS"] - drops, ROW_REPLACEMENTS)
+
+            # Drain the queue during the long run
+            while top.queues[0]:
+                renewed.append(turn())
+            for seg in renewed:
+                if seg in renewals:
+                    renewals[seg].append(row)
+            if (row + 1) % 5000 == 0:
+                report("%d rows, %d replacements" % (row + 1, top.counters[0]["WB_DROPS"]))
+
+        shares = {}
+        for seg, rows in renewals.items():
+            shares[seg] = len(rows) / ROWS
+            longest = max(b - a for a, b in zip([-1] + rows, rows + [ROWS]))
+            report("segment %2d: renewed in %5d rows (%.3f), every %.1f rows on average, longest interval %d rows"
+                   % (seg, len(rows), shares[seg], ROWS / max(len(rows), 1), longest))
+        worst = min(shares, key=shares.get)
+        passed = shares[worst] >= ROW_RENEWAL_LIMIT
+        report("segments 1 to 4 take queue positions 0 to 3 before the first draw of every row")
+        report("least renewed segment %d at %.3f against the limit %.2f: %s"
+               % (worst, shares[worst], ROW_RENEWAL_LIMIT, "pass" if passed else "FAIL"))
+        for seg, share in shares.items():
+            with self.subTest(segment=seg):
+                self.assertGreaterEqual(share, ROW_RENEWAL_LIMIT)
 
     def test_round_robin(self):
         report("check the solver serves lanes round robin, oldest entry first")
