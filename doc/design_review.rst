@@ -17,7 +17,11 @@ with the specification alone before the chains were built: the four cases
 asked for (a chain across each pair of clock trees in shift, the capture cycle
 after the last shift, a lane's chain behind the top's flops, a reset during
 shift) were reasoned through and held for the chains themselves, and the
-chain sizes and test time were checked; nothing was run.
+chain sizes and test time were checked; nothing was run. Rows R6-1 to R6-12,
+in the second table, come from a review of the change that takes commands
+into core registers, lets a threshold write wait for its lane, holds core
+reads behind commands and steps the replacement LFSR twice, made with the
+requirements, the plan, the specification and the interface.
 
 Testbench runs are named by their run name. Model tests are the tests of the
 reference model, which ``make model-test`` runs. Layout runs are the records in
@@ -165,12 +169,17 @@ reference model, which ``make model-test`` runs. Layout runs are the records in
        row arrive at a full queue, and three of them are dropped on every row
        for any round-robin start, so their weights never update.
      - serious
-     - A full queue's replaced entry is chosen by an LFSR, one per lane. The
-       specification gives the solver's burst capacity as well as the mean
-       run.
-     - overflow (the repeated row pattern, every segment updated), workload,
+     - A full queue's replaced entry is chosen by an LFSR, one per lane, that
+       advances two steps after each replacement, so that consecutive draws
+       share no bit. The specification gives the solver's burst capacity as
+       well as the mean run.
+     - overflow (the repeated row pattern, every segment updated, and 100
+       rows of ten 8-pixel segments in which every segment of lane 0 gets a
+       result in at least 9), workload,
        cases (the ``runs`` case overflows two queues in one cycle), model tests
-       ``test_lanes_in_one_cycle`` and ``test_per_lane_lfsr``
+       ``test_lanes_in_one_cycle``, ``test_per_lane_lfsr`` and
+       ``test_repeated_row_renewal`` (20,000 repeated rows, every segment
+       renewed in at least 0.17 of them)
    * - R2-3
      - The covariance is built from raw features, so the background mean counts
        as noise. With I = 1000 and sigma 10, C00 converges to 1000^2 + 100, the
@@ -333,7 +342,8 @@ reference model, which ``make model-test`` runs. Layout runs are the records in
        its wide form and loaded again in place of the stored word when its
        segment returns. Two other attempts missed (run record
        "Covariance tracking at k = 12 and 10 counts"). Three segments in
-       rotation still track within 4.61% only, a listed miss.
+       rotation track within 6.79% only (the worst of seeds 1 to 8), a listed
+       miss.
      - model tests ``test_tracking_high_rate_low_noise`` (0.98%),
        ``test_reference_mean_walk``, ``test_tracking_three_segments``
        (expected failure), testbench runs cases, workload and singular (loads
@@ -429,3 +439,144 @@ on the detector inputs, against a 4.4 ns clock latency at L0, needs about eight
 delay cells per input bit. Port budgets count from the mean clock arrival at
 the registers, not from the clock port, so that latency does not stand against
 the input delay, and the inputs need ordinary hold repair only.
+
+The review of the change to commands, threshold writes, core reads and queue
+replacement gave the rows below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 32 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R6-1
+     - Lane 0 changes segment on every pixel, so it never raises
+       ``wt_ready``. Its first threshold write waits in its threshold
+       register, and a second ``THR_DATA`` write for lane 0 was held in the
+       command crossing with ``STATUS[5]`` at 1, so every ``INIT``,
+       ``CNT_CLEAR`` and threshold write for another lane was refused for as
+       long as that traffic lasted. The documents also named one
+       "configuration and command handshake", which left open whether a
+       ``CTRL`` write reaches the core while a command waits.
+     - serious
+     - A ``THR_DATA`` write for a lane whose threshold write still waits is
+       refused, and ``STATUS[11:8]`` shows the waiting lanes, so no command
+       waits in the crossing on a lane's traffic. The specification names the
+       configuration and the command handshakes as separate crossings, so a
+       configuration write reaches the core whatever a command does.
+     - testbench run weights (``threshold_behind_busy_lane``: threshold
+       writes to a stalled lane)
+   * - R6-2
+     - ``INIT`` = 0xF, then ``CNT_CLEAR`` while lane 0 initializes: the
+       documents did not say whether the clear is refused until all four
+       lanes are done, about 3,000 cycles, or taken at once.
+     - moderate
+     - None in the design. The specification (Initialization and cold start)
+       states that the core takes the command as it arrives, that the named
+       lanes wait their turn with their ``INIT`` busy bits at 1, and that the
+       crossing takes the next command meanwhile.
+     - init (``INIT`` busy of a lane that waits its turn); no test writes a
+       command during an initialization
+   * - R6-3
+     - The documents did not say which clock the threshold registers and the
+       weight-write bus run on. Behind the solver's gate, a threshold write
+       to an idle block (empty queues, no solve) would wait with no clock.
+     - moderate
+     - None in the design: they are on the top's ungated branch, and only the
+       solver is behind its gate. The specification (Clock gating) says so,
+       with what holds that gate open.
+     - apb (a threshold write to lane 1 with the solver idle, its records
+       checked)
+   * - R6-4
+     - ``apb_rst_n`` asserted while a command is pending: the documents said
+       the command is dropped, but the core sees the APB reset through its own
+       synchronizer and can still take a command whose request reached it
+       before.
+     - moderate
+     - None in the design. The specification (Resets) states that a command
+       that the core takes before its copy of the reset asserts is carried
+       out, and one that it has not taken is dropped.
+     - no test of its own
+   * - R6-5
+     - The documents said that an initialization's 256 words go first on the
+       weight-write bus, so the other lanes' results wait behind all of them
+       and the 72-cycle limit does not hold. The bus arbitrates in every
+       cycle, and a word goes only in a cycle in which the initializing lane
+       can take a write.
+     - moderate
+     - None in the design. The specification (Result registers and the
+       weight-write bus, Latency) and the interface give the rule for each
+       cycle, under which another lane's result waits a few cycles more.
+     - init (lane 1 initialized while the solver serves the other lanes,
+       whose records the scoreboard checks); no run measures the latency
+       during an initialization
+   * - R6-6
+     - A write-back that arrives in the cycle in which the solver takes the
+       head of a full queue: the documents did not say whether it replaces an
+       entry or is appended.
+     - moderate
+     - None in the design. The specification (Write-back queue) and the
+       interface state that the head counts as removed, so the write-back
+       merges with a remaining entry of its segment or is appended.
+     - no test of its own
+   * - R6-7
+     - After ``core_rst_n`` alone the core holds the reset configuration
+       (``COV_INIT`` 0x0100) until the configuration crosses again. The
+       documents made a command wait only for the configuration written
+       before it, so an ``INIT`` written right after the release could
+       initialize with the reset ``COV_INIT``.
+     - moderate
+     - None in the design: a command is sent only after every configuration
+       transfer queued or under way, the one after a reset of either side
+       included. The specification (Configuration and status) and the
+       interface say so.
+     - no test of its own
+   * - R6-8
+     - The specification said that the core takes a command on its
+       synchronized request, while the text on threshold writes had the core
+       hold one unacknowledged.
+     - minor
+     - The core takes every command on its synchronized request. The held
+       case cannot arise since the APB side refuses the write (R6-1), so the
+       specification does not describe it.
+     - testbench run weights (``threshold_behind_busy_lane``: threshold
+       writes to a stalled lane)
+   * - R6-9
+     - "No initialization of the lane pending" was not defined, so a
+       threshold write for a lane whose ``INIT`` waits its turn behind another
+       lane could be read as free to go.
+     - minor
+     - Defined as the lane's ``INIT`` busy bit at 1, whether the lane waits
+       its turn or initializes.
+     - no test of its own
+   * - R6-10
+     - ``THR_SEL`` rewritten after a ``THR_DATA`` write whose command has not
+       yet gone out: the documents did not say which lane and segment the
+       threshold goes to.
+     - minor
+     - The interface states that it goes to the lane and segment that
+       ``THR_SEL`` holds at the ``THR_DATA`` write, which the command word
+       carries.
+     - weights (``THR_SEL`` rewritten while lane 0's threshold write waits,
+       which still lands at lane 0)
+   * - R6-11
+     - "Renewed about every six rows at worst" reads as a bound on the gap
+       between renewals, but it is a mean: gaps of up to 53 rows occur.
+     - minor
+     - The specification (Solver capacity) gives it as the mean for the least
+       renewed segment, with the longest gap.
+     - model test ``test_repeated_row_renewal``
+   * - R6-12
+     - The interface said that pixels a lane takes before a later-taken
+       ``INIT`` reaches the core are written back before the initialization
+       starts, while the top discards the lane's write-backs from the moment
+       it takes the command.
+     - minor
+     - The interface row states that those pixels give their records and
+       that their write-back is formed and discarded, counted only in
+       ``WB_COUNT``.
+     - init (pixels around the arrival of an ``INIT`` command: every pixel
+       that gives a record also gives its write-back)

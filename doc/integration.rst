@@ -4,21 +4,19 @@ Tours-DDU integration notes
 Tours-DDU is delivered as one hard block, ``tours_ddu``, 2,666.40 um by
 2,664.90 um, that contains four hardened ``ddu_lane`` partitions and 16 SRAM
 macros. You place it as a macro in the detection ASIC. Its detector inputs sit
-on the west edge, its host link and APB target on the east edge, and its
-clocks, resets and test ports on the south edge. The block has one supply
-(``VDD`` and ``VSS``, 1.2 V nominal) and is fed through its own ring. The ports,
-the registers and the outcome of requests that meet are given in the interface
-document. This note covers what you need around the block.
+on the west edge. Its host link, its APB target, ``apb_clk``, ``out_clk``,
+``apb_rst_n`` and ``out_rst_n`` sit on the east edge, and ``core_clk``,
+``scan_clk``, ``core_rst_n`` and the test ports on the south edge. The block
+has one supply (``VDD`` and ``VSS``, 1.2 V nominal) and is fed through its own
+ring. The ports, the registers and the outcome of requests that meet are given
+in the interface document. This note covers what you need around the block.
 
-The figures in this note come from four sources, all of release 1.3 (run
-record "Release 1.3", built from commit 263dd44), but for the drop of each rail,
-which is release 1.2's (run record "Release 1.2"). Release 1.3 has the ports,
-edges, outline and behaviour of releases 1.0 to 1.2; the pins keep their edges
-and regions, with the positions of the pin table. Its clock insertion is longer
-and its power lower than release 1.2's. "Sign-off" means the sign-off command's full runs of both levels, both
-``SIGNOFF PASS``. "Clock report" means ``make clock-report`` and "clock slew
-check" ``make clock-slew``, each run on the layouts, netlists and parasitics of
-those sign-off runs. "Views" means ``make views`` from the same layouts.
+The measured figures of the block handed over are collected in one table,
+in section Measured figures, which names their release and runs. "Sign-off"
+means the sign-off command's full runs of both levels, both ``SIGNOFF PASS``.
+"Clock report" means ``make clock-report`` and "clock slew check" ``make
+clock-slew``, each run on the layouts, netlists and parasitics of those
+sign-off runs. "Views" means ``make views`` from the same layouts.
 
 
 Views
@@ -122,122 +120,33 @@ its ring, six on each side, at x = 250, 680, 1,110, 1,540, 1,970 and 2,400 um
 on the south and north lines and at the same y on the west and east lines, at
 the middle of each line. Feed the ring at least at these points.
 
-.. list-table:: Power and IR drop on the workload (sign-off, typical corner, 1.2 V; the rows by
-   rail are release 1.2's)
-   :header-rows: 1
-
-   * - Figure
-     - ``VDD``
-     - ``VSS``
-   * - Block power, 4 lanes and the top (release 1.3)
-     - 69.26 mW (57.7 mA)
-     - return of the same current
-   * - of which each lane (release 1.3)
-     - 14.92 mW
-     -
-   * - Worst drop of either rail (release 1.3): top, lane
-     - 0.146%, 0.107%
-     -
-   * - Drop in the top, ring to the lane pins and cells
-     - 0.153% (1.84 mV)
-     - 0.155% (1.86 mV)
-   * - Drop in a lane, from its TopMetal1 pins
-     - 0.055% (0.66 mV)
-     - 0.084% (1.01 mV)
-   * - Drop in the block, top and lane added
-     - 0.208% (2.50 mV)
-     - 0.239% (2.87 mV)
-   * - Left to the chip, of the 3% limit
-     - 2.79% (33.5 mV)
-     - 2.76% (33.1 mV)
-
 The workload is the testbench's sustained run on all four lanes, with activity
-from a simulation without cell delays, so glitch power is left out. The 3%
-limit holds for each rail from the chip's supply to any cell, and the levels
-add. The specification gives 1.5% to each level of the block, of which the
-block uses the figures above. Keep the drop of the chip's grid up to the feed
-points within the share left to it.
+from a simulation without cell delays, so glitch power is left out. Section
+Measured figures gives the block's power on it and its static IR drop by level
+and by rail. The 3% limit holds for each rail from the chip's supply to any
+cell, and the levels add. The specification gives 1.5% to each level of the
+block, and the same table gives the share that the block leaves to the chip.
+Keep the drop of the chip's grid up to the feed points within that share.
 
 
 Clocks
 ------
 
 ``core_clk`` must come from the chip clock pad and enter at the ``core_clk``
-pin on the south edge (x = 1,118.40 um), because the block's clock trunk
-starts there. ``apb_clk`` and ``out_clk`` are asynchronous to it and to each
-other. ``scan_clk`` runs only in shift mode. The block builds its own trees,
-so you balance the chip's registers that talk to the block against the
-insertion below. The port budgets count from the mean register clock arrival of
-each domain.
+pin on the south edge (pin table), because the block's clock trunk starts
+there. ``apb_clk`` and ``out_clk`` enter on the east edge and are asynchronous
+to ``core_clk`` and to each other. ``scan_clk`` enters on the south edge and
+runs only in shift mode. The block builds its own trees, so you balance the
+chip's registers that talk to the block against the block's insertion. Section
+Measured figures gives the latest arrival of each functional clock, and the
+timing views carry the insertion of every clock at each corner. The port
+budgets count from the mean register clock arrival of each domain.
 
-.. list-table:: Insertion from each clock pin to the block's register and SRAM
-   clock pins (clock report, ns)
-   :header-rows: 1
-
-   * - Clock pin
-     - Mode
-     - Slow min
-     - Slow max
-     - Fast min
-     - Fast max
-   * - ``core_clk``
-     - func
-     - 2.529
-     - 3.204
-     - 0.989
-     - 1.271
-   * - ``apb_clk``
-     - func
-     - 1.531
-     - 1.795
-     - 0.582
-     - 0.703
-   * - ``out_clk``
-     - func
-     - 1.111
-     - 1.249
-     - 0.420
-     - 0.480
-   * - ``scan_clk``
-     - shift
-     - 2.826
-     - 3.532
-     - 1.094
-     - 1.386
-
-Min is the earliest early (derated) arrival and max the latest late arrival,
-with 5% OCV. The block's tree balances the SRAM clock pins with the
-registers, 0.13 ns ahead of their mean. Inside the block the four lane clock
-pins are reached at 0.981 to 0.985 ns (slow) and 0.416 to 0.417 ns (fast), late
-arrivals, a spread of 3 ps and 1 ps between their midway arrivals against the
-specification's 150 ps. The clock report gives insertion, skew and trunk
-balance by region at both corners. Every pin of every tree stays within the
-constraints' clock-path limit of 0.20 ns at every corner in both modes, at most
-0.198 ns at the slow corner (clock slew check).
-
-.. list-table:: ``core_clk`` by region (clock report, slow corner, ns)
-   :header-rows: 1
-
-   * - Region
-     - Insertion min
-     - Insertion max
-     - Register skew
-   * - each lane
-     - 2.594 to 2.597
-     - 3.200 to 3.204
-     - 0.305
-   * - solver, behind its gate
-     - 2.600
-     - 3.052
-     - 0.170
-   * - rest of the top
-     - 2.529
-     - 3.044
-     - 0.236
-   * - whole block
-     - 2.529
-     - 3.204
-     - 0.389
+The block's tree balances the SRAM clock pins with the registers. The clock
+report gives insertion, skew and trunk balance by region at both corners, and
+the four lane clock pins are reached within the specification's 150 ps of each
+other. Every pin of every tree stays within the constraints' clock-path limit
+of 0.20 ns at every corner in both modes (clock slew check).
 
 
 Resets
@@ -284,32 +193,30 @@ selects ``scan_clk``, every clock gate is held open and the reset synchronizers
 are bypassed. In the functional mode hold both at 0. Scan data is shifted on
 the rising edge.
 
-.. list-table:: Scan chains of release 1.4: the layout flow's stitching, counted by make check-scan-top on the final layouts of its build of 1a0b604 (run record "Release 1.4"); release 1.3 had the top's own chains of 2,606, 2,606, 471 and 93 flops
+.. list-table:: Scan chains (the layout flow's stitching, traced by ``make check-scan-top`` on the final layouts)
    :header-rows: 1
 
    * - Chains
      - Ports
-     - Flops per chain
      - Lockup latches
    * - 0 to 11: a segment of the top's ungated ``core_clk`` flops, then
        lane *n*'s chain *j* (k = 3n + j)
      - ``scan_in[k]``, ``scan_out[k]``
-     - 1,097: 116 of the top and 981 of the lane
      - one at the top between the segment and the lane's ``scan_in[j]``;
        the third chain of each lane has the lane's own, between its gated
        and ungated branches
    * - 12, 13: the top's ungated ``core_clk`` flops
      - ``scan_in[13:12]``, ``scan_out[13:12]``
-     - 1,096 each
      - none
    * - 14: ungated ``core_clk`` flops, then the solver's gated branch
      - ``scan_in[14]``, ``scan_out[14]``
-     - 1,096
      - one, into the solver's branch
    * - 15: the solver's gated branch, then ``apb_clk``, then ``out_clk``
      - ``scan_in[15]``, ``scan_out[15]``
-     - 1,096
      - two, one at each change of tree
+
+The chains are balanced over the block, and no two differ by more than two
+flops (specification, Scan). Section Measured figures gives their lengths.
 
 A lane's chain leaves the block at the top's ``scan_out[k]`` straight from the
 lane's ``scan_out[j]``. The chains are stitched by placement, so the order of
@@ -317,28 +224,13 @@ the flops within a chain follows the layout, and the final netlist is the
 reference for it. The segment ahead of each lane chain is made of the top's
 flops nearest that lane pin and ends beside it.
 
-.. list-table:: Test time of one pattern (shift cycles of the longest chain and one capture cycle, at 25 MHz)
-   :header-rows: 1
-
-   * - Release
-     - Longest chain
-     - Cycles
-     - Time
-   * - 1.3
-     - 2,606 flops (top chains 12 and 13)
-     - 2,607
-     - 104.3 us
-   * - 1.4
-     - 1,097 flops (chains 0 to 11)
-     - 1,098
-     - 43.9 us
-
-Scan-in of the next pattern overlaps scan-out of the last, so a test of *P*
-patterns takes about *P* times the figure above plus one chain's unload. The
-scan shift simulation of the final netlists (``make scan-sim-final-top``)
-shifts a random pattern through every chain and compares every bit. The SRAM
-macros' BIST ports are tied off inside their wrappers, so memory test goes
-through the functional ports.
+One pattern takes the shift cycles of the longest chain and one capture
+cycle at 25 MHz (section Measured figures). Scan-in of the next pattern
+overlaps scan-out of the last, so a test of *P* patterns takes about *P* times
+that time plus one chain's unload. The scan shift simulation of the final
+netlists (``make scan-sim-final-top``) shifts a random pattern through every
+chain and compares every bit. The SRAM macros' BIST ports are tied off inside
+their wrappers, so memory test goes through the functional ports.
 
 
 Bring-up sequence
@@ -388,6 +280,79 @@ What the chip must add or keep
   corner.
 
 
+Measured figures
+----------------
+
+The figures below are those of release 1.4, built from a clean checkout of
+commit 1a0b604 by ``make signoff`` (run record "Release 1.4"), but for the
+drops by rail, which are release 1.2's (run record "Release 1.2"). Clock
+figures are at the slow corner unless stated, and power and IR drop at the
+typical corner and 1.2 V on the workload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - ``core_clk`` insertion to any register or SRAM clock pin, latest
+       arrival, slow and fast
+     - 3.126 ns and 1.251 ns
+     - clock report
+   * - ``core_clk`` port to each lane clock pin, slow and fast
+     - 0.833 to 0.838 ns and 0.354 to 0.356 ns
+     - clock report
+   * - ``core_clk`` register skew, slow: each lane (with SRAM pins), the
+       solver, the rest of the top, the whole block
+     - 0.295 (0.312) ns, 0.193 ns, 0.434 ns, 0.447 ns
+     - clock report
+   * - ``core_clk`` register skew, fast: each lane (with SRAM pins), the
+       whole block (with SRAM pins)
+     - 0.122 (0.138) ns, 0.181 (0.182) ns
+     - clock report
+   * - ``apb_clk`` insertion, latest arrival, and skew
+     - 1.628 ns and 0.140 ns
+     - clock report
+   * - ``out_clk`` insertion, latest arrival, and skew
+     - 1.550 ns and 0.087 ns
+     - clock report
+   * - worst clock-tree pin, lane alone and the block
+     - 0.188 ns and 0.197 ns
+     - clock slew check
+   * - block power, four lanes and the top, and each lane
+     - 69.74 mW and 14.964 mW
+     - sign-off
+   * - worst static IR drop of either rail, the top from its ring and a lane
+     - 0.146% and 0.110%
+     - sign-off
+   * - static IR drop by rail, ``VDD`` and ``VSS`` (release 1.2): the top,
+       ring to the lane pins and cells
+     - 0.153% (1.84 mV) and 0.155% (1.86 mV)
+     - sign-off
+   * - the same in a lane, from its TopMetal1 pins
+     - 0.055% (0.66 mV) and 0.084% (1.01 mV)
+     - sign-off
+   * - the same in the block, top and lane added
+     - 0.208% (2.50 mV) and 0.239% (2.87 mV)
+     - sign-off
+   * - the same left to the chip, of the 3% limit
+     - 2.79% (33.5 mV) and 2.76% (33.1 mV)
+     - sign-off
+   * - scan chains 0 to 11 (the top's segment and the lane's chain), and
+       chains 12 to 15
+     - 1,097 flops (116 and 981), and 1,096 flops each
+     - ``make check-scan-top``
+   * - one scan pattern, shift and capture cycles at 25 MHz
+     - 1,098 cycles, 43.9 us
+     - from the longest chain
+   * - lane port buffer, farthest from its pin
+     - 17.1 um
+     - ``make check-floorplan-lane``
+   * - the top's DRC with the kit's extra rules
+     - 0 markers, 98 minutes
+     - ``make signoff-top-extra-rules``
+
+
 What was checked
 ----------------
 
@@ -405,41 +370,49 @@ What was checked
    * - Flat timing across both levels, both modes and corners
      -
      - passed
-     - ``make flat-timing``, run record "Release 1.3"
+     - ``make flat-timing``
    * - Insertion, skew, trunk balance, gate enables, both corners
      - passed
      - passed
      - clock report
    * - DRC and LVS
      - passed, with the kit's extra rules
-     - passed, without the extra rules, lanes as the black boxes that their
-       own run passed
+     - passed, lanes as the black boxes that their own run passed
      - sign-off
+   * - DRC with the kit's extra rules at the top
+     -
+     - passed, lanes as black boxes, in a run of its own
+     - ``make signoff-top-extra-rules``
    * - Antennas
      - passed
      - passed, with the gate and diffusion areas behind the lanes' pins read
        from their abstract
      - sign-off
-   * - Static IR drop
-     - 0.107%
-     - 0.146%, from the ring
+   * - Static IR drop, limit 1.5% a level
+     - passed
+     - passed, from the ring
      - sign-off
    * - Slew at every clock-tree pin, both modes, slow, typical and fast, limit 0.20 ns
-     - passed, at most 0.186 ns
-     - passed, at most 0.198 ns with the lanes
+     - passed
+     - passed, with the lanes
      - clock slew check
    * - Slew, capacitance and fanout, data-path slew limit 0.75 ns
      - passed
      - passed
      - sign-off
    * - A buffer at each lane port within 25 um of its pin
-     - passed, 5.8 to 17.1 um
+     - passed
      -
      - ``make check-floorplan-lane``
    * - Scan shift through every chain, final netlists
      - passed
      - passed
-     - run record "Release 1.3"
+     - ``make scan-sim-final-lane``, ``make scan-sim-final-top``
+   * - Scan chains traced port to port, flops and lockup latches counted,
+       at most 1,150 flops a chain
+     - passed
+     - passed
+     - ``make check-scan-top``
    * - Views and their constraints read alone
      - passed
      - passed
@@ -457,11 +430,6 @@ What was checked
 Not run or not met:
 
 - The kit's density rules, because neither level has metal fill.
-- The kit's extra DRC rules at the top in its full runs, which the sign-off
-  command leaves out over 10,000 cells. The lane's run includes them. A run of
-  its own with them gave 0 markers on release 1.1's layout; on release 1.2's
-  and 1.3's it had not finished when the release landed (run record "Release
-  1.3").
 - Gate-level simulation of the view netlists as files of their own. They have
   the same instances and connections as the netlists that the sign-off command
   simulates, with the ports of a few instances listed in another order.

@@ -154,9 +154,11 @@ APB
    The target follows APB with wait states and errors. Every access is 32
    bits wide, and an address with ``apb_paddr[1:0]`` not 0 is unmapped. Accesses
    to registers in the APB domain complete in their first access cycle. A read
-   of a core counter holds ``apb_pready`` low until the value has crossed back,
-   which is the handshake's round trip (about five ``apb_clk`` cycles, not
-   fixed). While ``apb_rst_n`` is in force, ``apb_pready`` is 0. An access
+   of a core register (section Registers) holds ``apb_pready`` low until the
+   value has crossed back, which is the handshake's round trip (about five
+   ``apb_clk`` cycles, not fixed), and longer while an ``INIT`` or
+   ``CNT_CLEAR`` command written before it has not been taken by the core.
+   While ``apb_rst_n`` is in force, ``apb_pready`` is 0. An access
    started in the first cycle after ``apb_rst_n`` rises waits for the release
    and is then served.
 
@@ -368,7 +370,9 @@ Addresses are byte addresses. Bits not listed read as 0 and ignore writes.
      - ``INIT``
      - W1, RO
      - 0
-     - write: bit n starts initialization of lane n. Read: [3:0] init busy,
+     - write: bit n starts initialization of lane n. Read: [3:0] busy, where
+       bit n is 1 from an accepted ``INIT`` write that names lane n until
+       lane n's own initialization ends, also while it waits its turn, and
        [7:4] needs_init
    * - 0x030
      - ``THR_SEL``
@@ -379,15 +383,16 @@ Addresses are byte addresses. Bits not listed read as 0 and ignore writes.
      - ``THR_DATA``
      - RW
      - 0
-     - write [15:0]: threshold write to the lane and segment in ``THR_SEL``.
-       Read: the last value written
+     - write [15:0]: threshold write to the lane and segment that ``THR_SEL``
+       holds at this write. Read: the last value written
    * - 0x038
      - ``STATUS``
      - RO
      -
-     - [3:0] lane idle (its gated clock stopped), [4] write-back work outstanding (queued, being
-       solved or waiting for the lane), [5] command pending, [6]
-       configuration pending, [7] core in reset
+     - [3:0] lane idle (its gated clock stopped), [4] write-back work
+       outstanding (queued, being solved or waiting for the lane), [5]
+       command pending, [6] configuration pending, [7] core in reset,
+       [11:8] threshold write waiting for lane n (bit 8 + n)
    * - 0x03C
      - ``CNT_CLEAR``
      - W1
@@ -452,14 +457,15 @@ Addresses are byte addresses. Bits not listed read as 0 and ignore writes.
      - [14:0] W2, [18:16] wexp of that result
 
 The registers from 0x100 up are core registers. They are read through the
-status handshake and cleared by a core reset. The lane counters are 16-bit,
-saturate at 0xFFFF and read zero-extended. ``OUT_LOST``, ``CYCLES`` and
+status read handshake and cleared by a core reset. The lane counters are
+16-bit, saturate at 0xFFFF and read zero-extended. ``OUT_LOST``, ``CYCLES`` and
 ``SOLVER_BUSY`` are 32-bit. ``CNT_CLEAR`` clears every counter but not
 ``LAST_SEG``, ``LAST_W01`` and ``LAST_W2``. A result that no wexp fits is
 written and counted in ``SOLVES``. Entries that initialization removes from a
 queue, and a solve that it discards, are counted nowhere, and a write-back that
 arrives while its lane is initialized is counted only in ``WB_COUNT``. With no
-initialization since the last clear, no counter saturated and the queues empty,
+initialization since the last clear, no counter saturated, and the queues empty
+and no solve running both at the clear and at the read (``STATUS[4]`` at 0),
 ``WB_COUNT`` = ``SOLVES`` + ``NPD`` + ``WB_MERGES`` + ``WB_DROPS``.
 
 ``OUT_LOST`` can count up to three records more than were lost to
@@ -467,22 +473,33 @@ initialization since the last clear, no counter saturated and the queues empty,
 cleared by ``CNT_CLEAR`` and by a core reset, so records lost to a core reset
 are not counted.
 
-``STATUS`` and the read fields of ``INIT`` come through two-stage synchronizers
-and complete without wait states. ``STATUS[5]`` is 1 from a command write
-(``THR_DATA``, ``INIT``, ``CNT_CLEAR``) until the core has taken it, and
-``STATUS[6]`` while a configuration transfer is under way or queued.
+``STATUS`` comes through two-stage synchronizers and completes without wait
+states. The read fields of ``INIT`` are core state, so ``INIT`` is read as a
+core register, through the status read handshake with its wait states.
+``STATUS[5]`` is 1 from a command write (``THR_DATA``, ``INIT``,
+``CNT_CLEAR``) until the core has taken it, and ``STATUS[6]`` while a
+configuration transfer is under way or queued. The core takes a ``THR_DATA``
+command into the named lane's threshold register, where the write waits until
+the lane can take it (specification, "Result registers and the weight-write
+bus"). ``STATUS[8 + n]`` is 1 while a threshold write for lane *n* waits
+there, taken by the core and not yet sent to the lane. Before you write
+another threshold for that lane, poll ``STATUS[8 + n]`` or retry on an
+error.
 
 An access is refused with ``apb_pslverr`` = 1, no effect and ``apb_prdata`` = 0
 in these cases:
 
 * an unmapped address, or a write to a read-only register,
 * a command write while ``STATUS[5]`` or ``STATUS[7]`` is 1,
+* a ``THR_DATA`` write while ``STATUS[8 + n]`` is 1 for the lane *n* in
+  ``THR_SEL``,
 * an ``INIT`` write that names a lane with ``CTRL.lane_en`` at 1 or
   ``STATUS`` lane idle at 0 (no lane is started then),
-* a read of a core register while the core is in reset, or when a core reset
-  falls during the read.
+* a read of a core register, ``INIT`` included, while the core is in reset,
+  or when a core reset falls during the read.
 
-An ``INIT`` write with bits [3:0] at 0 has no effect and no error.
+An ``INIT`` write with bits [3:0] at 0 and a ``CNT_CLEAR`` write with bit 0 at
+0 are not commands. They have no effect and no error at any time.
 
 
 Where requests meet
@@ -503,13 +520,17 @@ Where requests meet
        masked fields.
    * - Solver and host writes to one word
      - The masks do not overlap (``0111`` and ``1000``), so both land. When
-       both are ready in one cycle the host's write goes first.
+       both can go in one cycle the host's write goes first.
+   * - Threshold writes waiting for several lanes
+     - They go out lowest lane first among the lanes that can take a write,
+       ahead of every result.
    * - Initialization words and other writes to the same lane
      - Solver results and write-backs for the lane are discarded from the
        moment the top takes the command until the initialization ends. A
        result that the lane accepted earlier lands first and is overwritten. A
-       threshold write to a lane that is initializing goes after all the
-       initialization words and stands.
+       threshold write still waiting for the lane when the core takes the
+       ``INIT`` is dropped. A threshold write taken while the lane is
+       initializing goes after all the initialization words and stands.
    * - Write-back and read of one segment in the lane
      - The reference mean comes from the newest write-back of that segment
        formed in time (the specification gives the cycles), whatever the
@@ -519,49 +540,65 @@ Where requests meet
    * - Two write-backs of one segment in a queue
      - The newer replaces the queued word (merge), and only it is solved.
    * - Write-back to a full queue of other segments
-     - It replaces the entry that the lane's replacement LFSR selects, and
-       that entry is dropped. Lanes that replace in one cycle each draw on
-       their own LFSR.
+     - It replaces the entry that the lane's replacement LFSR selects and
+       takes that entry's position in age order, and that entry is dropped.
+       Lanes that replace in one cycle each draw on their own LFSR.
    * - Write-back of a segment that is being solved
      - Appended as a new entry. The older result is written first.
-   * - Result for a lane whose ``wt_ready`` is 0
-     - Waits in the lane's result register while the solver serves the other
-       lanes.
+   * - Write-back in the cycle in which the solver takes the queue's head
+     - The head counts as removed. The write-back merges with a remaining
+       entry of its segment or is appended, also to a queue that was full.
+   * - Result or threshold write for a lane whose ``wt_ready`` is 0
+     - Waits in the lane's result or threshold register while the solver and
+       the command crossing serve the other lanes.
    * - Pixel, weight write or initialization request at a closed lane
      - Captured on the ungated branch, opens the gate, never lost.
    * - Full candidate FIFO, or ``out_ready`` held at 0
      - The merger stops when the output FIFO is full, the lane's FIFO fills,
        and a record that finds four records in it at the edge at which it
        arrives is dropped and counted.
-   * - Core counter read while the core runs
+   * - Core register read while the core runs
      - The value is taken at one core clock edge while the read waits.
-   * - Core counter read while the core is in reset
+   * - Core register read, ``INIT`` included, while the core is in reset
      - Refused (``apb_pslverr`` = 1, data 0).
-   * - Counter read after a ``CNT_CLEAR``
-     - The read waits until the clear has been taken, so it returns the count
-       since the clear.
+   * - Core register read after an ``INIT`` or ``CNT_CLEAR`` write
+     - The read waits until the core has taken the command, so ``INIT``
+       shows the named lanes busy and a counter returns the count since the
+       clear. A pending ``THR_DATA`` command does not hold the read.
    * - Configuration write while the core is busy or in reset
      - Taken into the register file at once. The core receives it in the next
        transfer, after its release if it is in reset.
    * - Configuration write while a transfer is pending
      - Taken. Another transfer follows, and the core ends with the last values.
        An intermediate value may never reach the core.
-   * - Command written after a configuration write
-     - The command is sent only after that configuration has been applied.
+   * - Command written after a configuration write, or after a reset of
+       either side
+     - The command is sent only after every configuration transfer queued or
+       under way has been applied, the one after the reset included.
+   * - Configuration write while a command is pending or waits for its lane
+     - The configuration crosses in its own handshake and is applied without
+       waiting for the command.
    * - Configuration change while pixels are in flight
      - Takes effect in one core cycle for all lanes. Which pixel sees it first
        is free.
    * - ``SIG01`` or ``SIG2`` write while a solve runs
      - Each solve uses the signature latched at its start.
    * - ``INIT``, ``THR_DATA`` or ``CNT_CLEAR`` while a command is pending
-     - Refused and ignored.
+     - Refused and ignored. A threshold write that waits in its lane's
+       threshold register is not pending, and it blocks only a further
+       threshold write for its lane.
+   * - ``THR_DATA`` for a lane whose earlier threshold write still waits
+       (``STATUS[8 + n]`` at 1)
+     - Refused, and ``THR_DATA`` keeps its value. Commands for other lanes,
+       ``INIT`` and ``CNT_CLEAR`` are taken meanwhile.
    * - ``INIT`` while the lane is disabled but still draining in the core
      - The top holds the command until the lane is idle, then starts.
    * - ``INIT`` naming several lanes
      - The lanes are initialized one at a time, lowest first.
    * - Initialization of one lane and results for the others
-     - The 256 initialization words go first on the weight-write bus, so the
-       other lanes' results wait behind them.
+     - The bus arbitrates in every cycle. An initialization word goes in each
+       cycle in which the initializing lane can take a write, and the other
+       lanes' threshold writes and results use the other cycles.
    * - Initialization with a solve in progress for the lane
      - The solve is discarded and counted nowhere, the result register and
        the lane's queue are cleared.
@@ -569,7 +606,13 @@ Where requests meet
      - The lane takes pixels only once initialization is done. Initialization
        starts when the core takes the ``INIT`` command, so a ``lane_en`` write
        that reaches the core before a later-taken command lets the lane take
-       pixels until the command arrives. Those pixels are decided and written
-       back before the initialization starts.
+       pixels until the command arrives. Those pixels are decided and give
+       their records. The lane writes their entry back before the
+       initialization starts, and the top discards that write-back (counted
+       only in ``WB_COUNT``).
    * - Threshold write to a lane that needs initialization
-     - Written, then overwritten by the initialization.
+     - Written, or dropped if it still waits when the core takes the ``INIT``,
+       and then overwritten by the initialization.
+   * - Initialization value (``COV_INIT``, ``INIT_W01``, ``INIT_W2``,
+       ``INIT_THR``) written during an initialization
+     - The words not yet written take the new value.

@@ -353,8 +353,8 @@ Figures
    * - one pixel a cycle a lane, write-back to weights at most 72 cycles
      - 1000 pixels per kcycle, 49 cycles
    * - covariance tracks a step in variance within 3%
-     - 0.98% at k = 12 and 10 counts; 4.61% with three segments in rotation
-       (listed miss)
+     - 0.98% at k = 12 and 10 counts; 6.79% with three segments in rotation,
+       the worst of seeds 1 to 8 (listed miss)
    * - DRC, LVS, antennas
      - 0 markers, LVS clean at both levels
 
@@ -365,10 +365,10 @@ Listed misses
 ~~~~~~~~~~~~~
 
 - Covariance tracking with three segments in rotation in short runs misses 3%
-  (4.61% at k = 12 with 10 counts of noise). The kept entry holds only the
-  segment that left last, so every reload in a rotation comes from the stored
-  word, whose requantized mean wanders, and the 96-bit word has no room for
-  finer means. Three attempts are recorded in the run record "Covariance
+  (6.79% at k = 12 with 10 counts of noise, the worst of seeds 1 to 8). The
+  kept entry holds only the segment that left last, so every reload in a
+  rotation comes from the stored word, whose requantized mean wanders, and the
+  96-bit word has no room for finer means. Three attempts are recorded in the run record "Covariance
   tracking at k = 12 and 10 counts". The miss is a row of ``signoff/pending``
   and an expected failure of the model tests.
 - The cell counts exceed the estimates: 22,262 a lane and 27,715 at the top

@@ -172,7 +172,8 @@ Write-back triggers
    * a flush, in the L8 cycle of the updating pixel that brings the run
      counter to ``flush_pixels`` or more (0 means never),
    * idle, in the ``idle_cycles``\ -th consecutive cycle (0 acts as 1) with L0
-     to L8 empty,
+     to L8 empty, or in the first cycle in which the count is at or above a
+     lowered value,
    * disable, in the first cycle with the captured ``cfg_enable`` low and L0 to
      L8 empty.
 
@@ -355,16 +356,18 @@ Update
 
 Which pixels update
    A pixel updates when it is selected and (``cfg_learn`` is 1 or the pixel is
-   not a candidate), with ``cfg_learn`` as captured in cycle *a* + 7. With six
-   multipliers every pixel is selected. With fewer, a parity bit that toggles as
-   each accepted pixel enters L2 selects the 1st, 3rd, 5th and later odd
-   accepted pixels.
+   not a candidate), with ``cfg_learn`` as captured in cycle *a* + 7, that is
+   the value at the lane port in cycle *a* + 6. With six multipliers every
+   pixel is selected. With fewer, a parity bit that toggles as each accepted
+   pixel enters L2 selects the 1st, 3rd, 5th and later odd accepted pixels.
 
 Configuration changes during traffic
    A pixel takes ``cfg_rate`` as captured in cycle *a* + 7 and
    ``cfg_flush_pixels`` as captured in cycle *a* + 8. ``cfg_idle_cycles`` is
-   compared in every cycle with the value captured in that cycle. Values
-   changed between these points apply to the later pixels only.
+   compared in every cycle with the value captured in that cycle. A value
+   captured in cycle *c* is the one at the lane port in cycle *c* - 1, which
+   its capture register holds in *c*. Values changed between these points
+   apply to the later pixels only.
 
 Learn mode
    With ``cfg_learn`` set for a lane, every selected pixel updates the
@@ -406,14 +409,14 @@ An entry tracks a step in variance to within 3% at both ends of the range, at
 by another segment. The reference mean is the stored mean, rounded to 2 counts
 on I and 1 count on Qa and Qb, and each write-back requantizes it with dither.
 If every reload started from that word, the mean would wander by about 4.5
-counts rms on I at k = 12, which at 10 counts of noise adds about 9% to C00
-(the tracking figure was 6.14%). The
-kept entry removes that wander when the segment is resumed after one other
+counts rms on I at k = 12, which at 10 counts of noise adds about 9% to C00.
+The kept entry removes that wander when the segment is resumed after one other
 segment. In a rotation of three segments in short runs every reload comes from
-the stored word, and the entry tracks within 4.6% at k = 12 and 10 counts. That
-is a listed miss. The 96-bit word has no bits left for finer means, and giving
-them bits from the mantissas raised the share of write-backs that are not
-positive definite under common-mode gain noise from under 1% to 15%.
+the stored word, and the entry tracks within 6.79% at k = 12 and 10 counts,
+the worst of seeds 1 to 8. That is a listed miss. The 96-bit word has no bits
+left for finer means, and giving them bits from the mantissas raised the share
+of write-backs that are not positive definite under common-mode gain noise
+from under 1% to 15%.
 
 The model's tracking tests feed segment runs of 1 to 8 pixels, each followed
 by one pixel of another segment, so the entry is written back on every run and
@@ -469,7 +472,7 @@ turn.
      - ``test_tracking_high_rate``
    * - 12, three segments in rotation
      - 10
-     - 4.61%
+     - 6.79% (worst of seeds 1 to 8)
      - fail, listed miss
      - ``test_tracking_three_segments``
 
@@ -539,20 +542,35 @@ Write-back queue
    Each lane has a queue of four entries {seg, cov}, served oldest first. A
    write-back of a segment that is already queued replaces that entry's word in
    place (a merge). Otherwise it is appended. A write-back that finds the queue
-   full of other segments replaces the entry whose position in age order (0 is
-   the oldest) is given by the low two bits of that lane's own replacement
-   LFSR, and the replaced entry is dropped. Each replacement LFSR has the update
-   LFSR's polynomial, starts at ``16'hACE1`` at a core reset only and advances
-   once after each replacement in its lane. Merges and drops are counted.
+   full of other segments replaces in place the entry whose position in age
+   order (0 is the oldest) is given by the low two bits of that lane's own
+   replacement LFSR. The new word takes that entry's position in age order, and
+   the replaced entry is dropped. Each replacement LFSR has the update LFSR's
+   polynomial, starts at ``16'hACE1`` at a core reset only and advances two
+   steps after each replacement in its lane, so consecutive draws share no bit.
+   A write-back sees the queue without the entry that the solver takes in the
+   same cycle. Merges and drops are counted.
 
 Result registers and the weight-write bus
    Each lane has a result register that holds a finished result until the lane
    accepts it, so a lane whose segment changes on every pixel never stalls the
-   solver for the others. The top drives one ``wt_seg``, ``wt_data`` and
-   ``wt_mask`` to all four lanes, with a ``wt_valid`` and a ``wt_ready`` for
-   each, and sends at most one write per cycle. The priority is initialization
-   words first, then the host's threshold write, then the result registers in
-   round-robin order. ``wt_data`` bits outside the mask are arbitrary.
+   solver for the others. Each lane also has a threshold register. The core
+   takes a threshold write command into the named lane's threshold register and
+   acknowledges it at once, and the write waits there, as a result does, until
+   the lane's ``wt_ready`` is 1 and the lane's ``INIT`` busy bit is 0 (no
+   initialization of the lane waiting its turn or running). ``STATUS[8 + n]``
+   shows that a threshold write for lane *n* waits, and a further threshold
+   write for that lane is refused meanwhile, so no command waits in the
+   crossing on a lane's traffic. An initialization command that names the lane
+   drops its waiting threshold write when the core takes the command, because
+   the initialization writes every threshold of the lane. The top drives one
+   ``wt_seg``, ``wt_data`` and ``wt_mask`` to all four lanes, with a
+   ``wt_valid`` and a ``wt_ready`` for each, and sends at most one write per
+   cycle. In every cycle it serves, among the requests whose lane has
+   ``wt_ready`` at 1, the initialization word first, then the threshold
+   registers, lowest lane first, then the result registers in round-robin
+   order. A lane's threshold write and result also wait while its ``INIT`` busy
+   bit is 1. ``wt_data`` bits outside the mask are arbitrary.
 
 Solver
    The solver serves, in round-robin order, the lanes that have a queued entry,
@@ -571,8 +589,11 @@ Latency
    ``wt_valid`` in *d* + 2 when the lane's ``wt_ready`` allows it and the bus is
    free. Write-back to ``wt_valid`` therefore takes about 47 cycles, and the
    lane's buffer drains to the macro a few cycles later, within the limit of
-   72. While a lane is initialized its 256 words go first on the bus, so the
-   other lanes' results wait, and the 72-cycle limit does not hold then.
+   72. While a lane is initialized, its words take only the cycles in which
+   that lane can take a write, never three in a row, and the other lanes'
+   threshold writes and results use the other cycles. Such a result can wait a
+   few cycles more for the bus, and no run measures the limit during an
+   initialization.
 
 
 Solver numerics
@@ -670,9 +691,11 @@ so a repeated scan pattern does not lose the same segments on every row. Take a
 row of ten 8-pixel segments followed by a long run. Its eleven write-backs fall
 within 80 cycles, so the lane has at least one turn and at most six
 replacements fall in the row. Each segment then survives a row with a
-probability of about (3/4)^6 = 0.18 or more, and its weights are renewed about
-every six rows at worst. The workload run reports solver occupancy, merges and
-drops.
+probability of about (3/4)^6 = 0.18 or more, so the least renewed segment gets
+new weights on average about every six rows. The model test
+``test_repeated_row_renewal`` runs 20,000 such rows and finds every segment
+renewed in at least 0.177 of them, with up to 53 rows between two renewals.
+The workload run reports solver occupancy, merges and drops.
 
 
 Candidates and the host link
@@ -695,23 +718,33 @@ the whole configuration crosses to ``core_clk`` in one four-phase request and
 acknowledge handshake with held data, and takes effect in one core cycle for
 all lanes. Writes made while a transfer is under way are merged into the next
 one. Commands (threshold write, initialization, counter clear) are posted and
-cross the same way, one at a time, and a command is sent only after the
-configuration written before it has been applied. A read of a core counter
-sends a request to ``core_clk``, which answers with the value held from one
-core clock edge. Level status bits cross through two-stage synchronizers.
+cross one at a time in a handshake of their own, so a configuration write
+reaches the core whatever a command does. A command is sent only after every
+configuration transfer queued or under way has been applied, the one after a
+reset of either side included. The core takes the held command word into a
+``core_clk`` register on the synchronized request, and every use of the
+command works from that register. A read of a core register
+(the read fields of ``INIT``, the counters) sends a request to ``core_clk``,
+which answers with the value held from one core clock edge. The request waits
+while an initialization or counter clear command written before the read has
+not been taken by the core, so the read shows the state after that command.
+Level status bits cross through two-stage synchronizers.
 
 
 Initialization and cold start
 -----------------------------
 
 You initialize lane *n* by writing bit *n* of ``INIT`` while ``CTRL.lane_en[n]``
-is 0 and the lane is idle. When several bits are set, the lanes are served one
-at a time, lowest first. The top removes the lane's queued write-backs, clears
-its result register and discards a solve in progress for it. From then until
-the initialization ends, the lane's write-backs are discarded (counted only in
-``WB_COUNT``). The top holds the command until the lane is disabled and idle in
-the core's own view, then pulses ``cfg_init``. The lane itself does not check
-its state on ``cfg_init``.
+is 0 and the lane is idle. The core takes the command as it arrives, and the
+lanes that it names wait their turn with their ``INIT`` busy bits at 1, while
+the command crossing takes the next command. When several bits are set, the
+lanes are served one at a time, lowest first. From the take until the lane's
+initialization ends, the lane's write-backs are discarded (counted only in
+``WB_COUNT``), and no solve starts and no result or threshold write goes out
+for it. The top holds the lane's turn until the lane is disabled and idle in
+the core's own view. It then removes the lane's queued write-backs, clears its
+result register, discards a solve in progress for it and pulses ``cfg_init``.
+The lane itself does not check its state on ``cfg_init``.
 
 With ``cfg_init`` high at the lane port in cycle *i*, ``sts_init_busy`` is high
 from cycle *i* + 2 until the cycle after the 256th covariance word is written,
@@ -744,7 +777,9 @@ working values only once every lane has been trained.
    background over every segment for at least about 10 x 2^k pixels a segment.
 4. Raise ``RATE`` to the working value (5 to 12), clear ``CTRL.learn``, set
    ``FLUSH`` for the working runs and write each segment's threshold through
-   ``THR_SEL`` and ``THR_DATA``.
+   ``THR_SEL`` and ``THR_DATA``. Before each ``THR_DATA`` write, wait until
+   ``STATUS[5]`` and ``STATUS[8 + n]`` of the lane read 0, since the write is
+   refused otherwise.
 
 The small k of step 3 converges fast but biases the diagonals up by the
 figure given under the range of k. The working k removes that bias within
@@ -788,8 +823,11 @@ register also sees clock edges during reset, and it closes in the second cycle
 after reset when no work is left.
 
 The solver's gate is the first cell of the solver's branch, with its test
-enable on ``scan_en``. It is open while any queue or result register holds an
-entry or a solve runs, and for one cycle after.
+enable on ``scan_en``, and the solver alone is behind it. It is open while a
+queue holds an entry with ``CTRL.solver_en`` at 1 or a solve runs, and for one
+cycle after. The queues, the scheduler, the result and threshold registers, the
+command crossing and the weight-write bus are on the top's ungated branch, so a
+result or threshold write that waits for its lane always has its clock.
 
 In the lane, synthesis infers local gates for registers with enables. At the
 top synthesis infers no local gate, so the top's register groups have 134
@@ -831,11 +869,11 @@ Each domain has its own active-low reset port (``core_rst_n``, ``apb_rst_n``,
 two-stage synchronizer of its own domain. The top passes its synchronized core
 reset to the lanes' ``core_rst_n``.
 
-Every crossing (the output FIFO, the configuration and command handshake, the
-status read handshake) is reset on both sides when either side's reset is
-asserted. In the domain that keeps running, the other side's reset passes a
-two-stage synchronizer, asserted and released on the local clock, before it
-clears or blocks anything. Held-data registers of a crossing have no reset. The
+Every crossing (the output FIFO, the configuration handshake, the command
+handshake, the status read handshake) is reset on both sides when either side's
+reset is asserted. In the domain that keeps running, the other side's reset
+passes a two-stage synchronizer, asserted and released on the local clock,
+before it clears or blocks anything. Held-data registers of a crossing have no reset. The
 clocks keep running while a reset is asserted.
 
 Handshakes are four-phase. The receiving side takes a transfer only while the
@@ -852,20 +890,23 @@ because it passes one more synchronizer stage than the copy of the reset.
      - Effect
    * - ``core_rst_n``
      - Clears the lanes and the top's core logic: pipelines, active entries,
-       queues, result registers, the solve in progress, candidate FIFOs, all
-       LFSRs, pixel indices and all core counters, ``OUT_LOST`` included. Sets
-       ``needs_init`` for every lane. The APB registers keep their values, a
-       pending command is dropped and a counter read in progress ends with an
-       error. ``out_valid`` is low from the third ``out_clk`` edge after the
-       reset falls at the latest. Records delivered before that were written
-       before the reset and are intact. The records left in the output FIFO are
-       lost and not counted. After release the configuration crosses once.
+       queues, result and threshold registers, the solve in progress,
+       candidate FIFOs, all LFSRs, pixel indices and all core counters,
+       ``OUT_LOST`` included. Sets ``needs_init`` for every lane. The APB
+       registers keep their values, a pending command is dropped and a core
+       register read in progress ends with an error. ``out_valid`` is low from
+       the third ``out_clk`` edge after the reset falls at the latest. Records
+       delivered before that were written before the reset and are intact. The
+       records left in the output FIFO are lost and not counted. After release
+       the configuration crosses once.
    * - ``apb_rst_n``
-     - Returns the APB registers to their reset values and drops a pending
-       command. The core keeps running with its last configuration until both
-       sides are released, then receives the reset values, so every lane is
-       disabled, drains, writes back its dirty entry and closes. Covariance,
-       weights and thresholds are kept.
+     - Returns the APB registers to their reset values. A command that the
+       core takes before its copy of the reset asserts is carried out, and a
+       pending command that it has not taken is dropped. The core keeps
+       running with its last configuration until both sides are released,
+       then receives the reset values, so every lane is disabled, drains,
+       writes back its dirty entry and closes. Covariance, weights and
+       thresholds are kept.
    * - ``out_rst_n``
      - Sets ``out_valid`` low at once and empties the output FIFO. The core
        side stops writing to the FIFO while it sees the reset, so the per-lane
@@ -988,7 +1029,7 @@ lane.
 Detector ports sit on the west edge in lane order, beside their lane's pins. The
 APB and host-link ports sit on the east edge near the middle. ``core_clk``,
 ``scan_clk``, ``core_rst_n`` and the test ports sit on the south edge,
-``core_clk`` under the lanes' mid-x, about 0.28 mm west of the die's centre.
+``core_clk`` under the lanes' mid-x, about 0.21 mm west of the die's centre.
 
 Inside a lane the four macros form two rows along the north and south edges, two
 macros to a row, with their pins facing the logic band between the rows. The
@@ -1149,11 +1190,7 @@ Every pin of every clock tree, from the clock ports through the trunk, the root
 muxes, the gates and the tree buffers to the flop, latch and SRAM clock pins,
 must stay within a transition of 0.20 ns at every corner in both modes, and
 every data pin within 0.75 ns. Both limits are derived in "Timing budgets",
-section "Slew limits". The tree's cells are sized up after the tree is built
-until every clock net is under 0.12 ns on the placement's estimate, and a gate
-or mux that has no larger size gets a buffer halfway to its loads. The SRAM
-clock pins may lead the latest register of their lane by at most 0.5 ns on that
-estimate, and a buffer goes in front of each one that leads by more.
+section "Slew limits".
 
 
 Timing budgets
