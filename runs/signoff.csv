@@ -57,16 +57,16 @@ tours_ddu,bench_lane3_wb_merges,0
 tours_ddu,bench_lane_pixels_per_kcycle,1000
 tours_ddu,bench_solver_occupancy_pct,94
 tours_ddu,bench_writeback_to_weights_cycles,49
-tours_ddu,cell_area_um2,630399
+tours_ddu,cell_area_um2,632422
 tours_ddu,core_area_um2,6.74228e+06
 tours_ddu,die_area_um2,7.10569e+06
-tours_ddu,excepted_endpoints,770
+tours_ddu,excepted_endpoints,734
 tours_ddu,exceptions,18
-tours_ddu,hold_slack_ns,0.066346
+tours_ddu,hold_slack_ns,0.045179
 tours_ddu,max_delays_ns,37.5
 tours_ddu,period_ns,7.5
-tours_ddu,power_mw,69.7406
-tours_ddu,setup_slack_ns,0.287017
-tours_ddu,synth_cells,25747
-tours_ddu,timed_endpoints,28413
-tours_ddu,wire_length_um,2.66225e+06
+tours_ddu,power_mw,69.7648
+tours_ddu,setup_slack_ns,0.176264
+tours_ddu,synth_cells,25547
+tours_ddu,timed_endpoints,28961
+tours_ddu,wire_length_um,2.70708e+06
