@@ -138,8 +138,8 @@ there. ``apb_clk`` and ``out_clk`` enter on the east edge and are asynchronous
 to ``core_clk`` and to each other. ``scan_clk`` enters on the south edge and
 runs only in shift mode. The block builds its own trees, so you balance the
 chip's registers that talk to the block against the block's insertion. Section
-Measured figures gives the latest arrival of each functional clock, and the
-timing views carry the insertion of every clock at each corner. The port
+Measured figures gives the insertion of each clock at the slow and fast
+corners, and the timing views carry it at each corner. The port
 budgets count from the mean register clock arrival of each domain.
 
 The block's tree balances the SRAM clock pins with the registers. The clock
@@ -283,11 +283,48 @@ What the chip must add or keep
 Measured figures
 ----------------
 
-The figures below are those of release 1.4, built from a clean checkout of
-commit 1a0b604 by ``make signoff`` (run record "Release 1.4"), but for the
-drops by rail, which are release 1.2's (run record "Release 1.2"). Clock
-figures are at the slow corner unless stated, and power and IR drop at the
-typical corner and 1.2 V on the workload.
+The figures below are those of release 1.5, laid out from a clean clone of
+commit 92d9e0a and signed off there at commit b6db5e6 by ``make signoff``
+(run record "Release 1.5"), but for the drops by rail, which are release
+1.2's (run record "Release 1.2"). Clock figures are at the slow corner unless
+stated, and power and IR drop at the typical corner and 1.2 V on the workload.
+
+.. list-table:: Insertion from each clock pin to the block's register and SRAM clock pins (clock report, ns)
+   :header-rows: 1
+
+   * - Clock pin
+     - Mode
+     - Slow min
+     - Slow max
+     - Fast min
+     - Fast max
+   * - ``core_clk``
+     - func
+     - 2.587
+     - 3.201
+     - 1.015
+     - 1.269
+   * - ``apb_clk``
+     - func
+     - 1.484
+     - 1.823
+     - 0.566
+     - 0.719
+   * - ``out_clk``
+     - func
+     - 1.091
+     - 1.360
+     - 0.421
+     - 0.529
+   * - ``scan_clk``
+     - shift
+     - 2.863
+     - 3.550
+     - 1.115
+     - 1.391
+
+Min is the earliest early (derated) arrival and max the latest late arrival,
+with 5% OCV.
 
 .. list-table::
    :header-rows: 1
@@ -295,32 +332,26 @@ typical corner and 1.2 V on the workload.
    * - Figure
      - Value
      - Source
-   * - ``core_clk`` insertion to any register or SRAM clock pin, latest
-       arrival, slow and fast
-     - 3.126 ns and 1.251 ns
-     - clock report
-   * - ``core_clk`` port to each lane clock pin, slow and fast
-     - 0.833 to 0.838 ns and 0.354 to 0.356 ns
+   * - ``core_clk`` port to each lane clock pin, slow and fast (late
+       arrivals)
+     - 0.982 to 0.985 ns and 0.416 to 0.418 ns, spread 3 ps and 1 ps
      - clock report
    * - ``core_clk`` register skew, slow: each lane (with SRAM pins), the
-       solver, the rest of the top, the whole block
-     - 0.295 (0.312) ns, 0.193 ns, 0.434 ns, 0.447 ns
+       solver, the rest of the top, the whole block (with SRAM pins)
+     - 0.295 (0.312) ns, 0.278 ns, 0.287 ns, 0.323 (0.325) ns
      - clock report
    * - ``core_clk`` register skew, fast: each lane (with SRAM pins), the
        whole block (with SRAM pins)
-     - 0.122 (0.138) ns, 0.181 (0.182) ns
+     - 0.122 (0.138) ns, 0.124 (0.140) ns
      - clock report
-   * - ``apb_clk`` insertion, latest arrival, and skew
-     - 1.628 ns and 0.140 ns
-     - clock report
-   * - ``out_clk`` insertion, latest arrival, and skew
-     - 1.550 ns and 0.087 ns
+   * - ``apb_clk`` and ``out_clk`` skew
+     - 0.175 ns and 0.147 ns
      - clock report
    * - worst clock-tree pin, lane alone and the block
-     - 0.188 ns and 0.197 ns
+     - 0.188 ns and 0.188 ns (the top's own 0.187 ns)
      - clock slew check
    * - block power, four lanes and the top, and each lane
-     - 69.74 mW and 14.964 mW
+     - 69.76 mW and 14.964 mW
      - sign-off
    * - worst static IR drop of either rail, the top from its ring and a lane
      - 0.146% and 0.110%
@@ -340,16 +371,16 @@ typical corner and 1.2 V on the workload.
      - sign-off
    * - scan chains 0 to 11 (the top's segment and the lane's chain), and
        chains 12 to 15
-     - 1,097 flops (116 and 981), and 1,096 flops each
+     - 1,105 flops (124 and 981), and 1,104 or 1,105 flops
      - ``make check-scan-top``
    * - one scan pattern, shift and capture cycles at 25 MHz
-     - 1,098 cycles, 43.9 us
+     - 1,106 cycles, 44.2 us
      - from the longest chain
    * - lane port buffer, farthest from its pin
      - 17.1 um
      - ``make check-floorplan-lane``
    * - the top's DRC with the kit's extra rules
-     - 0 markers, 98 minutes
+     - not ended at this commit
      - ``make signoff-top-extra-rules``
 
 

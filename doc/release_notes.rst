@@ -1,6 +1,80 @@
 Tours-DDU release notes
 =======================
 
+Release 1.5
+-----------
+
+Release 1.5 (commit b6db5e6) mends four faults of the RTL and is laid out
+again at both levels. Its layouts come from a clean clone of commit 92d9e0a,
+and ``make signoff`` ran in that checkout at b6db5e6, which adds only the
+testbench, the model and its cases: ``SIGNOFF PASS`` on both levels in the
+full runs and the release runs, and every own check and selftest passes.
+The top's DRC with the kit's extra rules had not ended on this build at this commit. The lane's layout is release 1.4's, cell for cell.
+
+What changed:
+
+- ``INIT`` read: a read of a core register waits while an ``INIT`` or
+  ``CNT_CLEAR`` written before it has not been taken by the core, so ``INIT``
+  reads busy for a named lane from the accepted write until that lane's own
+  initialization ends, also while it waits its turn, and a counter read
+  follows a clear.
+- Threshold writes: the core takes a threshold write at once into a register
+  of its lane, where it waits until the lane can take it. ``STATUS[11:8]``
+  shows the waiting lanes, a further threshold write for such a lane is
+  refused, and commands for the other lanes, ``INIT`` and ``CNT_CLEAR`` are
+  taken meanwhile. An ``INIT`` that names the lane drops its waiting write.
+- Command crossing: the core takes the command word into a ``core_clk``
+  register on the synchronized request and decodes it only from there.
+- Write-back queue: the replacement LFSR advances two steps per replacement,
+  so consecutive draws share no bit and every position of a repeated row
+  survives about as often as the specification gives.
+- Tests: the init, weights and overflow runs check each of these, and the
+  model test ``test_repeated_row_renewal`` checks the "Solver capacity"
+  figures. The top's crossing check lists ``cmd_q`` as the command word's only
+  receiver.
+
+.. list-table:: Release 1.4 against release 1.5 (commit b6db5e6)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+     - Release 1.5
+   * - longest scan chain; shift and capture cycles of a pattern
+     - 1,097 flops; 1,098
+     - 1,105 flops; 1,106
+   * - gate enables flat, setup / hold
+     - +0.703 / +0.204 ns
+     - +1.057 / +0.201 ns (target +0.740 / +0.202: hold missed by 1 ps)
+   * - worst clock-tree pin, lane / top
+     - 0.188 / 0.197 ns
+     - 0.188 / 0.187 ns (target 0.19: met)
+   * - setup, lane / top / flat
+     - +0.492 / +0.287 / +0.252 ns
+     - +0.492 / +0.176 / +0.175 ns
+   * - hold, lane / top / flat; hold cells a lane / top
+     - +0.056 / +0.066 / +0.056 ns; 621 / 373
+     - +0.056 / +0.045 / +0.042 ns; 621 / 562
+   * - skew with SRAM pins, lane / block; core_clk insertion
+     - 0.312 / 0.447 ns; 3.126 ns
+     - 0.312 / 0.325 ns; 3.201 ns
+   * - placed standard-cell area, all levels
+     - 2,308,951 um2
+     - 2,310,974 um2 (target 2,301,400: missed)
+   * - power on the workload
+     - 69.74 mW
+     - 69.76 mW (target 69.5: missed)
+   * - antenna diodes at the top
+     - 8
+     - 3, each traced
+   * - top's DRC with the kit's extra rules
+     - 0 markers, 98 min
+     - not ended at this commit
+
+Open: area, power, the gate-enable hold slack (1 ps short) and the lane's
+hold cells (621 against 581), listed in ``signoff/pending``; the tracking
+miss with three segments in rotation (6.79%, the worst of seeds 1 to 8).
+
+
 Release 1.4
 -----------
 

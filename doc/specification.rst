@@ -1340,12 +1340,10 @@ The sizes follow from the flop counts at stitching. With *F* scan flops in the
 block, a chain should hold *F* / 16 of them. Each segment ahead of a lane chain
 of length *L* holds round(*F* / 16) - *L* flops, and the four top chains share
 the rest equally, so that no two chains differ by more than two flops. With the
-release 1.2 netlists (2,943 scan flops a lane, in three chains of 981, and
-5,776 at the top: 4,074 ungated ``core_clk``, 1,138 behind the solver's gate,
-471 ``apb_clk`` and 93 ``out_clk``), *F* is 17,548, the segments hold 116
-flops, chains 0 to 11 hold 1,097 and chains 12 to 15 hold 1,096 each. A pattern
-then takes 1,097 shift cycles and one capture cycle (43.9 us at 25 MHz) where
-one of 2,606 chains took 104.3 us. The layout flow stitches the lane's chains
+release 1.5 netlists (2,943 scan flops a lane, in three chains of 981, and
+5,907 at the top), *F* is 17,679, the segments hold 124 flops, chains 0 to 11
+hold 1,105 and chains 12 to 15 hold 1,104 or 1,105. A pattern then takes 1,105
+shift cycles and one capture cycle (44.2 us at 25 MHz). The layout flow stitches the lane's chains
 after the first global placement and the top's after the main one, so that the
 chains pull no top unit away from where its function places it; each of the
 top's chains takes the flops of one clock net (a local gate's, or a tree's

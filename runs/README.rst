@@ -640,3 +640,56 @@ says otherwise. WNS and TNS are core_clk setup slack in ns.
      - not run
      - n/a
      - 626,090
+   * - 2026-12-27-release-1.5, layout of 66fae6d (first form of the mend)
+     - both levels
+     - flow to GDS; sign-off parasitics, placement, power, slack, electrical, clocks and crossings
+       passed; replaced by the build of 92d9e0a before a full run, its figures not kept
+     - n/a
+     - n/a
+     - n/a
+     - as at global route
+     - not run
+     - n/a
+     - n/a
+   * - 2026-12-27-release-1.5, top layout of 21de9d9 on this build's lane: crossing check with the
+       command word's receiver listed
+     - tours_ddu
+     - crossings alone: FAIL, 100 crossings from ``u_apb.cmd_held`` with no entry
+     - n/a
+     - n/a
+     - n/a
+     - as at global route
+     - not run
+     - n/a
+     - n/a
+   * - 2026-12-27-release-1.5, build of 92d9e0a, signed off at b6db5e6
+     - ddu_lane
+     - full sign-off, SIGNOFF PASS; release run PASS; the layout of release 1.4, cell for
+       cell
+     - 0.000 (slack 0.492)
+     - 0.000
+     - 0.056
+     - as at global route
+     - 0 DRC markers (with the extra rules)
+     - 27,176
+     - 419,638
+   * - 2026-12-27-release-1.5, build of 92d9e0a, signed off at b6db5e6
+     - tours_ddu
+     - full sign-off, SIGNOFF PASS; release run not ended at this commit
+     - 0.000 (slack 0.176)
+     - 0.000
+     - 0.045
+     - as at global route
+     - 0 DRC markers (extra rules in the run below)
+     - 32,910
+     - 632,422
+   * - 2026-12-27-release-1.5, build of 92d9e0a: DRC with the kit's extra rules
+     - tours_ddu
+     - drc, lanes as black boxes: not ended at this commit
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not ended
+     - n/a
+     - n/a
