@@ -380,7 +380,7 @@ with 5% OCV.
      - 17.1 um
      - ``make check-floorplan-lane``
    * - the top's DRC with the kit's extra rules
-     - not ended at this commit
+     - 0 markers, 59 minutes
      - ``make signoff-top-extra-rules``
 
 

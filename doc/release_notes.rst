@@ -9,7 +9,7 @@ again at both levels. Its layouts come from a clean clone of commit 92d9e0a,
 and ``make signoff`` ran in that checkout at b6db5e6, which adds only the
 testbench, the model and its cases: ``SIGNOFF PASS`` on both levels in the
 full runs and the release runs, and every own check and selftest passes.
-The top's DRC with the kit's extra rules had not ended on this build at this commit. The lane's layout is release 1.4's, cell for cell.
+The top's DRC with the kit's extra rules ran to its end on the top layout of that build: 0 markers in 59 minutes, each deck's time in the run record "Release 1.5". The lane's layout is release 1.4's, cell for cell.
 
 What changed:
 
@@ -68,7 +68,7 @@ What changed:
      - 3, each traced
    * - top's DRC with the kit's extra rules
      - 0 markers, 98 min
-     - not ended at this commit
+     - 0 markers, 59 min, every deck ended
 
 Open: area, power, the gate-enable hold slack (1 ps short) and the lane's
 hold cells (621 against 581), listed in ``signoff/pending``; the tracking

@@ -340,12 +340,63 @@ release 1.4.
 The top's DRC with the kit's extra rules
 ----------------------------------------
 
-Started at 06:31 on this build's top layout, once the lane's full run had passed, beside the top's
-full run; not ended at this commit.
+``make signoff-top-extra-rules JOBS=4`` was started at 06:31, once the lane's full run had passed
+on the lane GDS built, beside the top's full run, the own checks and the two release runs. It passed
+with 0 markers from 862 KLayout rules in 3,517 s (``PASS drc 3 of 3 items passed, 3517 s``), the
+lanes as black boxes (checked GDS 182 MB). The sign-off command again ran four decks at a time.
+
+.. list-table:: Decks of the top's DRC with the extra rules, release 1.4's layout (alone on the
+   machine it ran on) and release 1.5's (beside other runs, on this machine); times from the decks'
+   command and log files
+   :header-rows: 1
+
+   * - Deck
+     - Release 1.4
+     - Release 1.5
+     - Markers
+   * - ``extra0``
+     - 65.3 min
+     - 42.6 min
+     - 0
+   * - ``extra1`` (LU.a)
+     - 20.8 min
+     - 13.7 min
+     - 0
+   * - ``extra2`` (LU.d)
+     - 13.1 min
+     - 8.6 min
+     - 0
+   * - ``extra3`` (LU.d1)
+     - 11.5 min
+     - 8.5 min
+     - 0
+   * - ``extra4`` (LU.c, LU.c1)
+     - 92.5 min
+     - 54.0 min
+     - 0
+   * - ``extra5``
+     - 8.6 min
+     - 6.1 min
+     - 0
+   * - main decks (front, back, wells)
+     - 7.0, 6.4, 7.4 min
+     - 4.4, 6.1, 5.4 min
+     - 0
+
+The two layouts differ only at the top, and the machine differs too (the earlier one was replaced),
+so the times do not compare the layouts. Density stays unchecked, since neither level has metal fill.
 
 
 Release runs
 ------------
 
-The lane's release run passed (``PASS record 37 of 37``, ``SIGNOFF PASS ddu_lane: 30 passed``);
-the top's had not ended at this commit.
+Both were started at 06:43, beside the top's DRC with the extra rules and the own checks.
+``signoff run signoff/ddu_lane.toml --release`` passed in 15 minutes::
+
+    PASS  record       37 of 37 items passed, 0 s
+    SIGNOFF PASS ddu_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+and ``signoff run signoff/tours_ddu.toml --release`` in 20 minutes::
+
+    PASS  record       38 of 38 items passed, 0 s
+    SIGNOFF PASS tours_ddu: 31 passed; not applicable: frozen, rebuilt, faults

@@ -675,7 +675,7 @@ says otherwise. WNS and TNS are core_clk setup slack in ns.
      - 419,638
    * - 2026-12-27-release-1.5, build of 92d9e0a, signed off at b6db5e6
      - tours_ddu
-     - full sign-off, SIGNOFF PASS; release run not ended at this commit
+     - full sign-off, SIGNOFF PASS; release run PASS
      - 0.000 (slack 0.176)
      - 0.000
      - 0.045
@@ -685,11 +685,11 @@ says otherwise. WNS and TNS are core_clk setup slack in ns.
      - 632,422
    * - 2026-12-27-release-1.5, build of 92d9e0a: DRC with the kit's extra rules
      - tours_ddu
-     - drc, lanes as black boxes: not ended at this commit
+     - drc beside the top's full and release runs, lanes as black boxes: PASS, 59 minutes
      - n/a
      - n/a
      - n/a
      - n/a
-     - not ended
+     - 0 markers (862 rules)
      - n/a
      - n/a
