@@ -342,8 +342,8 @@ reference model, which ``make model-test`` runs. Layout runs are the records in
        its wide form and loaded again in place of the stored word when its
        segment returns. Two other attempts missed (run record
        "Covariance tracking at k = 12 and 10 counts"). Three segments in
-       rotation track within 6.79% only (the worst of seeds 1 to 8), a listed
-       miss.
+       rotation track within 5.7% on average and 9.1% at worst over seeds 1
+       to 100 of the model's three-segment procedure, a listed miss.
      - model tests ``test_tracking_high_rate_low_noise`` (0.98%),
        ``test_reference_mean_walk``, ``test_tracking_three_segments``
        (expected failure), testbench runs cases, workload and singular (loads

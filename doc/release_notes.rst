@@ -72,7 +72,8 @@ What changed:
 
 Open: area, power, the gate-enable hold slack (1 ps short) and the lane's
 hold cells (621 against 581), listed in ``signoff/pending``; the tracking
-miss with three segments in rotation (6.79%, the worst of seeds 1 to 8).
+miss with three segments in rotation (5.7% on average and 9.1% at worst over
+seeds 1 to 100 of the model's three-segment procedure).
 
 
 Release 1.4
@@ -427,8 +428,9 @@ Figures
    * - one pixel a cycle a lane, write-back to weights at most 72 cycles
      - 1000 pixels per kcycle, 49 cycles
    * - covariance tracks a step in variance within 3%
-     - 0.98% at k = 12 and 10 counts; 6.79% with three segments in rotation,
-       the worst of seeds 1 to 8 (listed miss)
+     - 0.98% at k = 12 and 10 counts; with three segments in rotation 5.7% on
+       average and 9.1% at worst over seeds 1 to 100 of the model's
+       three-segment procedure (listed miss)
    * - DRC, LVS, antennas
      - 0 markers, LVS clean at both levels
 
@@ -439,7 +441,8 @@ Listed misses
 ~~~~~~~~~~~~~
 
 - Covariance tracking with three segments in rotation in short runs misses 3%
-  (6.79% at k = 12 with 10 counts of noise, the worst of seeds 1 to 8). The
+  (at k = 12 with 10 counts of noise, 5.7% on average and 9.1% at worst over
+  seeds 1 to 100 of the model's three-segment procedure). The
   kept entry holds only the segment that left last, so every reload in a
   rotation comes from the stored word, whose requantized mean wanders, and the
   96-bit word has no room for finer means. Three attempts are recorded in the run record "Covariance

@@ -412,8 +412,9 @@ If every reload started from that word, the mean would wander by about 4.5
 counts rms on I at k = 12, which at 10 counts of noise adds about 9% to C00.
 The kept entry removes that wander when the segment is resumed after one other
 segment. In a rotation of three segments in short runs every reload comes from
-the stored word, and the entry tracks within 6.79% at k = 12 and 10 counts,
-the worst of seeds 1 to 8. That is a listed miss. The 96-bit word has no bits
+the stored word, and at k = 12 and 10 counts the entry's error is 5.7% on
+average and 9.1% at worst over seeds 1 to 100 of the model's three-segment
+procedure. That is a listed miss. The 96-bit word has no bits
 left for finer means, and giving them bits from the mantissas raised the share
 of write-backs that are not positive definite under common-mode gain noise
 from under 1% to 15%.
@@ -472,7 +473,7 @@ turn.
      - ``test_tracking_high_rate``
    * - 12, three segments in rotation
      - 10
-     - 6.79% (worst of seeds 1 to 8)
+     - 5.7% on average, 9.1% at worst (seeds 1 to 100)
      - fail, listed miss
      - ``test_tracking_three_segments``
 
