@@ -160,8 +160,11 @@ APB
    ``CNT_CLEAR`` command written before it has not been taken by the core.
    While ``apb_rst_n`` is in force, ``apb_pready`` is 0. An access
    started in the first cycle after ``apb_rst_n`` rises waits for the release.
-   In that access ``STATUS[7]`` reads 1, and a core register read or a command
-   write is refused as in a core reset.
+   In an access started in the first three ``apb_clk`` cycles after
+   ``apb_rst_n`` rises, ``STATUS[7]`` reads 1, and a core register read or a
+   command write is refused as in a core reset. Later accesses are not refused
+   for it. A rise within a setup or hold time of an ``apb_clk`` edge can move
+   the end of this window by one cycle either way.
 
 
 Lane ports
@@ -393,8 +396,9 @@ Addresses are byte addresses. Bits not listed read as 0 and ignore writes.
      - [3:0] lane idle (its gated clock stopped), [4] write-back work
        outstanding (queued, being solved or waiting for the lane), [5]
        command pending, [6] configuration pending, [7] core in reset
-       (also in the first access after ``apb_rst_n`` rises), [11:8]
-       threshold write waiting for lane n (bit 8 + n)
+       (also in an access started in the first three ``apb_clk`` cycles
+       after ``apb_rst_n`` rises, section APB), [11:8] threshold write
+       waiting for lane n (bit 8 + n)
    * - 0x03C
      - ``CNT_CLEAR``
      - W1
@@ -498,8 +502,9 @@ in these cases:
 * an ``INIT`` write that names a lane with ``CTRL.lane_en`` at 1 or
   ``STATUS`` lane idle at 0 (no lane is started then),
 * a read of a core register, ``INIT`` included, while the core is in reset
-  or in the first access after ``apb_rst_n`` rises, or when a core reset falls
-  during the read.
+  or in an access started in the first three ``apb_clk`` cycles after
+  ``apb_rst_n`` rises (section APB), or when a core reset falls during the
+  read.
 
 An ``INIT`` write with bits [3:0] at 0 and a ``CNT_CLEAR`` write with bit 0 at
 0 are not commands. They have no effect and no error at any time.
